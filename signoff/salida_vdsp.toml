@@ -1,0 +1,34 @@
+include = "signoff/salida_vdsp.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/results/sky130hd/salida_vdsp/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/salida_vdsp/base/6_final.odb"
+gds = "build/flow/results/sky130hd/salida_vdsp/base/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/salida_vdsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/salida_vdsp_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a synchronizer on every clock it reaches"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
