@@ -145,7 +145,7 @@ Configuration words
 - A control-store word or a write to ``LOOP0`` to ``LOOP2`` holds it for three cycles, and the two instructions already fetched are fetched again. Every instruction issued after the write is therefore read after it, and no instruction mixes old and new code.
 - The datapath registers (``SHIFT``, ``POLY`` and ``XPAT*``) may be written only while the pipeline is empty, that is while the sequencer is halted or in ``WAIT`` with no operation in flight. A write at another time reaches the operations in flight at a stage that is not specified.
 
-``START`` waits in the parser until the sequencer has halted, then starts it at the given address with no loop active.
+``START`` waits in the parser until the sequencer has halted, then starts it at the given address with no loop active. Every word behind it waits too, so a ``START`` never overtakes the words sent before it and is never overtaken.
 
 Registers
 ---------
@@ -427,7 +427,7 @@ A hold stops every stage for one cycle and leaves the results unchanged. It come
 - a sample word that finds its bank busy with the input buffer half full;
 - the result buffer, when the words of the operations in flight with ``out`` set might not fit.
 
-The result buffer holds 16 words. A hold never loses or repeats a result word, and ``dm_ready`` low for any time only delays the results.
+The result buffer holds 17 words (16 entries and the output register). A hold never loses or repeats a result word, and ``dm_ready`` low for any time only delays the results.
 
 Resets
 ------
@@ -444,14 +444,14 @@ Each reset pin is asserted low and may be asserted at any time. The minimum low 
    * - ``fe_rst_n``
      - The input register, the input buffer and the parser are cleared on both sides, and ``fe_ready`` is low. The core keeps running. A packet that was being received is cut off: its words already written stay written, and the next word after the reset is a header.
 
-The cross-domain half of each reset is asserted and released through synchronizers on the other side's clock, so it acts at a clock edge there. ``fe_ready`` rises only once both sides are out of reset, at most six ``fe_clk`` periods after the later release. ``dm_valid`` stays low while the core is in reset and in the first cycle after it.
+The cross-domain half of each reset is asserted and released through synchronizers on the other side's clock, so it acts at a clock edge there. The front-end side therefore sees ``core_rst_n`` up to three ``fe_clk`` edges late, and a word taken in that window is discarded with the packet that the reset cuts off. ``fe_ready`` rises only once both sides are out of reset, at most six ``fe_clk`` periods after the later release. ``dm_valid`` stays low while the core is in reset and in the first cycle after it.
 
 Throughput and the 4K symbol
 ----------------------------
 
 At 75 MHz the array sustains one vector operation per cycle: four complex MACs, sixteen butterflies or sixteen GF multiplies.
 
-A 4K symbol fills all eight banks, so the next symbol waits in the front end while the FFT and the readout run. The 4096-point FFT is 12 radix-2 stages of 2048 butterflies. A ``CMAC`` with ``add`` and ``sub`` does two butterflies (y + wx and y - wx for two pairs that share a twiddle), so the stages take 12,288 operations, plus a drain of 8 slots at each stage boundary and four reordering passes of 512 ``MOVE`` operations between groups of stages, at most 14,500 cycles. The readout sends 4096 words at one per cycle. Credit is granted after the readout, so ``fe_ready`` can stay low for up to 18,600 cycles (248 us) of every 4K symbol. At 9.142857 Msample/s the front end must buffer at least 2,268 words, and we plan it at 2,304. The bench drives back-to-back 4K symbols at this rate and reports the longest time ``fe_ready`` is low.
+A 4K symbol fills all eight banks, so the next symbol waits in the front end while the FFT and the readout run. The 4096-point FFT is 12 radix-2 stages of 2048 butterflies. A ``CMAC`` with ``add`` and ``sub`` does two butterflies (y + wx and y - wx for two pairs that share a twiddle), so the stages take 12,288 operations, plus a drain of 8 slots at each stage boundary (96). Four reordering passes between groups of stages move the symbol with ``MOVE`` operations. A ``MOVE`` that read and wrote all eight banks would meet its own successor's write at distance 7, so each operation moves half a row (four banks) and a pass takes 1024 operations. The FFT therefore takes at most 16,600 cycles. The readout sends 4096 words at one per cycle. Credit is granted after the readout, so ``fe_ready`` can stay low for up to 20,700 cycles (276 us) of every 4K symbol. At 9.142857 Msample/s the front end must buffer at least 2,524 words, and we plan it at 2,560. The bench drives back-to-back 4K symbols at this rate and reports the longest time ``fe_ready`` is low.
 
 Clocks and test
 ---------------

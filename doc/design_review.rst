@@ -1,0 +1,111 @@
+Salida-VDSP design review
+=========================
+
+The architecture plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found there. Rows S1 to S6 come from a second review of the refined plan before the RTL was written. The fixes are in the design specification and the interface specification, and the bench runs named below are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An in-place radix-2 stage issues one operation per cycle, even ones on banks 0 to 3 and odd ones on banks 4 to 7. One issue bubble (a configuration word, ``dm_ready`` low, the input FIFO half full) shifts all later operations by a slot, and the reads of the next six slots meet writes of their banks. Twelve butterflies use stale data.
+     - serious
+     - The pipeline advances or holds as one. The hold is registered a cycle ahead, turns off the fine gates of all stages and deselects the macros, and operation spacing stays fixed.
+     - bench run ``fft``, with holds from all sources
+   * - R2
+     - A 64-state trellis step runs as two half-steps of 16 butterflies. The first half-step's new metrics overwrite old metrics that the second reads a cycle later, for any split of the butterflies. SX cannot carry the loop, because it carries the decision words of an earlier half-step.
+     - serious
+     - 16 x 8-bit holding registers and fixed trellis wiring in E2 (``vdsp_metrics``), outside SX.
+     - bench run ``viterbi``
+   * - R3
+     - Slices 4g to 4g+3 form ac, bd, ad and bc, and each slice saturated its product alone. With a = b = c = 2047 and d = 2000, ac and bd saturate after a few taps, and the real part is 0 instead of 96,209 per tap.
+     - serious
+     - In E1 slice 4g compresses the negated partial products of slice 4g+1, and slice 4g+2 those of 4g+3. Each complex MAC rounds and saturates once for I and once for Q.
+     - bench run ``cmac``
+   * - R4
+     - Address registers loaded at the end of IS are sampled at the end of the next cycle, and the data follows the falling edge after that. The planned nine stages were ten.
+     - serious
+     - Stages IS, RA, RD, X1, X2, E1, E2, SX, WB. Rounding becomes an accumulator preset and saturation moves into E2.
+     - bench run ``workload`` (``op_latency_cycles`` at most 9), bench run ``conflict``
+   * - R5
+     - One 4K symbol fills all eight banks. The next symbol's samples arrive during the FFT and find no free word.
+     - serious
+     - No word is lost in the block. ``fe_ready`` stays low, and the interface specification states the longest low time and the front-end buffer (restated by S2).
+     - bench run ``symbols4k``
+   * - R6
+     - An 8-deep FIFO has write pointer 6 and read pointer 3. ``fe_rst_n`` alone clears the write pointer, and the read side sees 13 words or a torn Gray value. ``core_rst_n`` alone clears the read pointer, words 0 to 2 are read again, and the cleared parser takes payload words as headers.
+     - serious
+     - Each side combines both reset pins through synchronizers on its clock, four in all, bypassed by ``test_mode``. ``fe_ready`` rises only once both sides are released.
+     - bench run ``resets``
+   * - R7
+     - A registered ``dm_ready`` lets a word taken at one edge be taken again at the next. A registered ``fe_ready`` computed before the last free entry fills lets the next word overwrite an accepted one.
+     - serious
+     - ``dm_ready`` drives the output load enable and the FIFO pop directly. ``fe_ready`` falls while two entries are free.
+     - bench run ``stream``
+   * - R8
+     - HALT with a MAC in E1 closes the slice and memory gates before its write-back. With results queued and ``dm_ready`` low, the output gate closes under ``dm_valid`` high. With the stream gate closed, the restart packet is never seen.
+     - serious
+     - Each coarse gate is enabled by its unit's pending work. Pin registers, synchronizers and the ``fe_valid`` wake-up run on ungated clocks.
+     - bench run ``halt``
+   * - R9
+     - A loop body at 100 to 103 runs, and a packet rewrites word 101 while 100 is at IS. Words 101 and 102 are already fetched and issue in their old form, and a rewritten loop count has already served two fetches.
+     - serious
+     - Such a write holds three cycles and refetches the two fetched words.
+     - bench run ``config``
+   * - R10
+     - From the entry between ``u_bank1`` and ``u_bank2`` the ``u_coef`` clock pin was 4.05 mm away. At 0.48 ns/mm on met4 and 0.59 ns/mm on met3 with two gate levels the path was about 3.75 ns, and a stock tree about 4 to 4.5 ns, against 3.5 ns.
+     - serious
+     - A designed minimum-width trunk with a ``clkbuf_16`` about every millimetre, coarse gates at their units, fine gates driving registers, and the west macros mirrored. The specification derives 3.37 ns at the farthest sink.
+     - insertion and skew report of the clock-tree stage, planned (no clock tree yet)
+   * - R11
+     - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
+     - serious
+     - The array and crossbar span at least 1.2 mm of the band at a low density, and the floorplan counts one clean met3 track per row.
+     - congestion map at global placement (``make ci-flow``), global-route overflow planned
+   * - R12
+     - ``u_cstore`` in R0 and ``u_coef`` in MX put ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` on the core's west boundary, reachable only through the 10 um ring.
+     - minor
+     - ``u_cstore`` in MY and ``u_coef`` in R180.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R13
+     - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
+     - minor
+     - Read-data registers within 100 um of the pins.
+     - capacitance check of sign-off, register strips in ``scripts/check_floorplan.py``
+   * - S1
+     - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
+     - serious
+     - A skid register at each macro output (banks, control store, coefficient memory) takes the word in a held cycle and passes it on at the next advancing edge.
+     - bench run ``fft``, back-to-back reads of one bank with a hold between them
+   * - S2
+     - Without an addend the sums of a butterfly take extra operations, and the 4K FFT keeps the input closed longer than the plan's 10,000 cycles. The planned front-end buffer of about 1,250 words overflows.
+     - serious
+     - ``CMAC`` takes an addend and does two butterflies per operation. The interface specification restates the stall (up to 20,700 cycles) and the buffer (at least 2,524 words, planned at 2,560).
+     - bench run ``symbols4k``
+   * - S3
+     - ``WAIT`` stopped issue with earlier operations still in the pipeline and froze them. The next samples then overwrote words that those operations had yet to read or write.
+     - serious
+     - ``WAIT`` first issues empty slots until all earlier operations have written back, then stops issue.
+     - bench run ``halt``
+   * - S4
+     - An asynchronous assertion of one domain's reset changed, in mid-cycle, logic that fed running registers of the other domain.
+     - serious
+     - The cross-domain half of each reset is asserted and released through a synchronizer on the receiving clock.
+     - bench run ``resets``, assertion swept over the clock phase
+   * - S5
+     - Clock skew can let a read-data register capture after its macro's ``clk0`` edge, when ``dout0`` has started to change. The macro's timing model has no arc for that change, and the hold check cannot see it.
+     - serious
+     - Open. The rule (read-data register clock no later than its macro's ``clk0`` at every corner) is in the design specification, section Clock tree.
+     - project script after the clock tree, planned (no clock tree yet)
+   * - S6
+     - The plan put the conflict at a read eight slots after a write of the same bank and required nine for a dependent read. The read sampled on the write edge is the one seven slots later, and eight is enough.
+     - serious
+     - Distance 7 in the interface specification, the reference model and the bench.
+     - bench run ``conflict`` (distances 6, 7 and 8)
+
+The table gives no results. The outcome of each covering run is recorded in runs/.

@@ -1,0 +1,198 @@
+Salida-VDSP verification
+========================
+
+We verify the block at its ports. A reference model reads the same stream words as the block and gives the result words that must leave on ``dm_data``, in order. A generator runs the model and writes, for each run of the top-level testbench, a bench script and a file of expected results. The testbench replays the script against the RTL or a netlist and compares every result word. The model and the bench are written from the interface specification, not from the RTL.
+
+Reference model
+---------------
+
+``model/vdsp_model.py`` executes microcode at the operation level. It counts issue slots, so the read of an operation (at the edge that ends its cycle 1) and its write (at the edge that ends its cycle 8) fall on known edges. A read issued fewer than 7 slots after a write of the same bank gets the old word, one issued 7 slots after it meets the write on one edge (the lanes of that bank keep their last word and ``CONFLICT`` is set), and one issued 8 or more slots after it gets the new word. The model keeps:
+
+- the read-data register of each bank, which also feeds the lanes of banks that an operation does not read;
+- the accumulators, the metric store with its 16 holding registers, and the GF registers ``e`` and ``k``;
+- both address generators, ``CPTR``, the credit and available counters, the sticky status bits and the three loop levels.
+
+Holds are not modelled, because they never change a result.
+
+Words whose value is not known are carried as unknown: memory that was never written, accumulators before ``clr``, GF registers before ``GFLD``, and everything that a core reset leaves undefined. A result word that depends on one stops the generator. So does a bank conflict that the case did not ask for, a conflict, ``GRANT`` or ``WAIT`` within eight slots after a ``STAT`` (which reads the status seven cycles after its issue), and two programs that overlap in the control store.
+
+The model writes a sample as soon as there is credit for it. That is one of the orders that the specification allows, and no case reads a sample before its ``WAIT`` or reads the available count while samples are still on their way. A configuration word that arrives while a program runs lands in a slot that the specification leaves free. The model takes that slot as a parameter. Where the result depends on it, the generator runs the model for every slot and keeps each distinct outcome as an allowed one.
+
+``model/vdsp_asm.py`` assembles microcode (one function for each class, and a program builder with labels for loop ends) and builds the five kinds of packet.
+
+Cases
+-----
+
+``tests/gen_cases.py`` writes ``tests/cases/NAME.script.hex`` and ``tests/cases/NAME.expect.hex`` for every run, from fixed seeds. Run it with no arguments to write all of them, and commit the output with it. Each file starts with a comment line that names the generator, which ``$readmemh`` skips.
+
+The script holds one 40-bit entry per line, an operation in bits 39:32 and its argument in bits 31:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Code
+     - Operation
+     - Action of the bench
+   * - 00
+     - END
+     - print ``BENCH PASS`` and stop, if no section is open and every word was sent
+   * - 01
+     - SEND
+     - queue one word for ``fe_data``
+   * - 02
+     - CYCLES
+     - wait that many ``core_clk`` cycles
+   * - 03
+     - SENT
+     - wait until every queued word has been taken
+   * - 04
+     - DMREADY
+     - percentage of cycles with ``dm_ready`` high (100 keeps it high, 0 keeps it low)
+   * - 05
+     - FEVALID
+     - percentage of ``fe_clk`` cycles in which a waiting word is offered
+   * - 06
+     - FERATE
+     - one word enters the front-end buffer every that many ``fe_clk`` cycles (0: at once)
+   * - 07
+     - SECTION
+     - start comparing result words against that section of the expect file
+   * - 08
+     - CHECK
+     - wait until an allowed outcome is complete and ``dm_valid`` has been low for the given number of cycles (200 by default), then close the section
+   * - 09, 0A
+     - RESET, RELEASE
+     - assert or release ``core_rst_n`` (bit 0) and ``fe_rst_n`` (bit 1). RESET also empties the front-end buffer
+   * - 0B
+     - DELAY
+     - wait that many picoseconds
+   * - 0C, 0D
+     - MARK, ACCEPTED
+     - note the count of taken words, and wait until that many more have been taken
+   * - 0E
+     - RESULTS
+     - wait until the open section has received that many words
+   * - 0F
+     - TIMEOUT
+     - watchdog in microseconds of simulated time (the first entry of every script)
+   * - 10 to 15
+     - FIGURE, RATE_FIRST, RATE_LAST, RATE_OPS, PROBE, PROBE_NEW
+     - compute and print the figures below
+   * - 16
+     - FEWATCH
+     - start or stop measuring the ``fe_ready`` low time and the front-end backlog
+   * - 17
+     - QUIET
+     - while set, ``dm_valid`` must stay low and ``fe_ready`` high
+   * - 18
+     - STAMP
+     - print the simulated time as a figure
+
+The expect file holds 64-bit entries. A section header (``5e`` in bits 63:56) gives the number of allowed outcomes in bits 15:0 and flags in bits 31:16. Each outcome is a header (``ca``) with its length, followed by its words, each with a mask in bits 63:32 and a value in bits 31:0. The file ends with an entry ``ed``. The flags are:
+
+- bit 0: the section ends early, and any prefix of an outcome is accepted (a core reset cuts off the results);
+- bit 1: the outcome index counts sample words that were written before a reset, and must not exceed the words taken on ``fe_data`` before it, less the count in bits 15:8.
+
+Testbench
+---------
+
+``tb/salida_vdsp_tb.sv`` holds one module, ``salida_vdsp_tb``, with the design instantiated once as ``dut``. A run is chosen by ``+test=NAME`` and loads its two files from ``tests/cases``. ``core_clk`` runs at ``+period_ns`` (13.333 ns by default) and ``fe_clk`` at 27.344 ns, with phases that do not line up. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. Inputs change at rising edges and outputs are read at rising edges, before the design updates them. It builds with Verilator (``--binary --timing``). The bench alone also builds with Icarus (``-g2012``), but the kit's SRAM model does not, so the runs use Verilator.
+
+The bench keeps a front-end buffer of words that have arrived but have not been taken. A word stays on ``fe_data`` with ``fe_valid`` high until it is taken. Results are compared as they arrive, against every outcome of the section that still matches, and the run fails at the first word that matches none. Besides the result words the bench checks the following rules of the interface specification on every cycle, once the first reset has acted:
+
+- ``dm_valid`` and ``fe_ready`` are never unknown;
+- a result word that was not taken is presented again, unchanged;
+- ``fe_ready`` is low while ``fe_rst_n`` is asserted, and from the fourth ``fe_clk`` edge after ``core_rst_n`` is asserted;
+- ``fe_ready`` rises within six ``fe_clk`` periods after the later reset release;
+- ``dm_valid`` is low while ``core_rst_n`` is asserted and in the first cycle after its release, when ``dm_ready`` is already high;
+- no result word arrives outside a section, and a section gets no word beyond its outcome.
+
+Every run has a watchdog. A failure prints ``BENCH FAIL`` with the section, word, value received and value expected, raises ``$error`` and ends the run. The bench reads no signal inside ``dut``, and it writes no file.
+
+Every memory, accumulator and register that a run uses is loaded through packets, and nothing is compared before the first reset. A run therefore does not depend on the start state, as gate-level simulation with random start values needs. Resets are asserted 20 ns after the start, because a reset that is low from time zero makes no edge, and a register behind a closed clock gate would then stay unset in simulation. The ``resets`` run releases its resets for the first 40 cycles and only then asserts both, for the minimum 110 ns.
+
+Runs
+----
+
+Each run is one plusarg. The review identifiers are those of the Salida-VDSP design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 69 20
+
+   * - Run
+     - Content
+     - Review cases
+   * - ``cmac``
+     - Complex MACs with a = b = c = 2047 and d = 2000, so that the Q accumulators saturate and the I part grows by 96,209 a tap. Accumulation over 297 taps with ``sub``, then a mix of ``clr``, ``add``, ``sub``, ``cinc`` and reuse of the lanes, all with ``SHIFT`` 0, 5, 11 and 15. Every operation sends a word. Last, ``MAC`` accumulations continue across ``CMAC``, ``MOVE``, GF and ``ACS`` operations, which must leave the accumulators that they do not name unchanged.
+     - R3
+   * - ``fft``
+     - 128 back-to-back ``MOVE`` reads of all banks, then four in-place radix-2 passes of ``CMAC`` with ``add`` and ``sub`` (even operations on banks 0 to 3, odd ones on banks 4 to 7), read back in full. While they run, the bench sends coefficient, register and control-store words to unused addresses, 48 samples with credit while every bank is busy, and holds ``dm_ready`` low 30% of the time. The final ``STAT`` must show no conflict.
+     - R1, S1
+   * - ``viterbi``
+     - Two decodes of the K = 7, rate 1/2 code with generators 171 and 133 (octal), 200 and 100 steps, with strong bit errors and soft symbols 0 to 7. Back-to-back half-steps over all four crossbar patterns and lanes reused without a read. The generator traces the model's decision words back and must recover both messages. The first decode's survivor metric passes 255, so the metrics wrap.
+     - R2
+   * - ``rs``
+     - ``GFLD`` and ``GFMAC`` syndromes of an RS(204,188) codeword with five byte errors and of a clean one, checked by the generator against a direct computation. ``GFMUL`` products of edge values, written through all four write-path modes and read back. ``dm_ready`` is high half of the time, so the GF registers see holds.
+     - none
+   * - ``workload``
+     - The sustained workload: 1024 ``CMAC`` butterflies, 1024 ``ACS`` half-steps and 1024 ``GFMUL`` operations, each kernel in one loop at one operation a cycle, every result sent and checked, then the dependency probe. Its activity gives full-load power.
+     - R4, S6
+   * - ``idle``
+     - A program is loaded and run once, then the sequencer stays halted with no samples for 4000 cycles, with ``dm_valid`` low and ``fe_ready`` high throughout, and a ``STAT`` afterwards. Its activity gives idle power.
+     - R8
+   * - ``resets``
+     - Both resets at 110 ns from the start state. Then ``fe_rst_n`` alone, ``core_rst_n`` alone and both together, each 16 times in the middle of a sample packet, with the assertion swept over 75 ns in 5 ns steps from the edge that took a word, so that it falls in every cycle of the word's way through the crossing. After each, the next packet is offered in the first cycle after release, and memory is read back: the words written must be a prefix of the cut packet, followed by the next packet. ``core_rst_n`` six times and ``fe_rst_n`` three times while results leave under back-pressure.
+     - R6, S4
+   * - ``stream``
+     - Loads with ``fe_valid`` offered 35% and 50% of the time, and 512 ``MAC`` results under ``dm_ready`` at 30, 90, 5, 60, 15 and 100%. Two grants of 8191 saturate the credit, so the last of 8192 samples waits in the input buffer until the next ``GRANT``.
+     - R7
+   * - ``halt``
+     - ``HALT`` right after operations, one of them writing, and the write read back. ``HALT`` with 16 and with 40 words under ``dm_ready`` low for 3000 cycles. A restart by ``START`` after 5000 idle cycles. ``WAIT`` right after 128 copy operations while samples arrive at a quarter of the port rate, then the last row written, all copies and the samples read back.
+     - R8, S3
+   * - ``config``
+     - A control-store word of a 48-iteration loop rewritten, and ``LOOP0`` rewritten while an outer loop of 40 iterations uses it, each after the first results have left. The result must match the model for one landing slot after the first iteration, so that the switch happens once and every iteration is wholly old or new. Last, three loops of levels 0, 2 and 1, started in that order, end at one address.
+     - R9
+   * - ``conflict``
+     - Reads 6, 7 and 8 slots after a write of the same bank (old word, stale lanes with ``CONFLICT``, new word), a two-bank read in which only the written bank is stale, a conflict on another row, none on another bank, ``STAT`` clearing the sticky bits, ``JUMP`` taking two slots and a loop branch taking none (both seen through a conflict at distance 7). Also unknown packet kinds (``BADPKT``), register indices without a register, ``CODE`` and ``COEF`` packets and the program counter wrapping at 511, ``CSTEP``, ``LOOP0``, a permuted crossbar pattern, bit-reversed addressing over 4 and 9 bits, and modulo addressing with strides of 3 and 129.
+     - R4, S6
+   * - ``symbols4k``
+     - Two back-to-back 4K symbols at the channel rate, one word every four ``fe_clk`` cycles, held in the bench's front-end buffer. The program waits for 4096 samples, runs the 4K schedule, reads out 4096 words and grants credit for the next symbol. All 8192 words are checked.
+     - R5, S2
+   * - not run
+     - R10 to R13 and S5 are physical and are covered by the flow and sign-off reports.
+     -
+
+The ``symbols4k`` schedule is a stand-in with the operation count of the interface specification, not a transform. Each of 12 stages is 1024 in-place ``CMAC`` butterflies with ``add`` and ``sub`` over the whole symbol, plus 8 slots at its end, and after every third stage a reordering pass of 512 ``MOVE`` operations on half rows exchanges neighbouring banks. That comes to 14,469 slots, and the readout to 4,098.
+
+Note that the 512 ``MOVE`` operations of a pass move only half of the symbol. A ``MOVE`` that reads and writes all eight banks conflicts with the one issued 7 slots later at one operation a cycle, so a pass that moves every word takes 1024 half-row operations. With four such passes the schedule is 16,517 slots rather than the 14,500 that the specification states, so the longest ``fe_ready`` low time grows by 2,048 cycles and the front-end buffer by about 250 words.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Figure
+     - Run
+     - Measurement
+   * - ``cmac_per_kcycle``, ``acs_per_kcycle``, ``gfmul_per_kcycle``
+     - ``workload``
+     - Complex MACs (4 per ``CMAC``), butterflies (16 per ``ACS``) and multiplies (16 per ``GFMUL``) between the first and last operation of the kernel's loop, per 1000 ``core_clk`` cycles between their result words at the port, with ``dm_ready`` high. The two ``ACS`` operations with ``clr`` stand before the ``LOOP`` instruction and are left out.
+   * - ``op_latency_cycles``
+     - ``workload``
+     - A ``MOVE`` writes a word, and a ``MOVE`` issued 5 to 10 slots later reads it back. The figure is the smallest distance at which the read sees the new word, plus one. The expected values are old at 5 and 6, stale at 7 and new from 8, so the figure is 9.
+   * - ``fe_ready_low_cycles``
+     - ``symbols4k``
+     - Longest time ``fe_ready`` is low, sampled at ``fe_clk`` edges from the start of the first symbol, in ``core_clk`` cycles.
+   * - ``fe_buffer_words``
+     - ``symbols4k``
+     - Largest number of words in the bench's front-end buffer that have arrived and have not yet been taken.
+   * - ``idle_from_ns``, ``idle_to_ns``
+     - ``idle``
+     - Simulated time at the start and end of the idle window.
+   * - ``busy_from_ns``, ``busy_to_ns``
+     - ``workload``
+     - Simulated time at the start and end of the workload program.
