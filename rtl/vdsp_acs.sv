@@ -3,19 +3,19 @@ module vdsp_acs #(
   parameter int BUTTERFLY = 0
 ) (
   // E1
-  input  logic [2:0] soft0,       // r0
-  input  logic [2:0] soft1,       // r1
-  input  logic       half,        // h
-  input  logic [6:0] generator0,  // G0
-  input  logic [6:0] generator1,  // G1
-  output logic [12:0] branch,     // {n - m, n, m}
+  input  logic [2:0]  soft0,       // r0
+  input  logic [2:0]  soft1,       // r1
+  input  logic        half,        // h
+  input  logic [6:0]  generator0,  // G0
+  input  logic [6:0]  generator1,  // G1
+  output logic [12:0] branch,      // {n - m, n, m}
   // E2
   input  logic [12:0] branch_e2,
-  input  logic [7:0] metric_p,    // M[2j]
-  input  logic [7:0] metric_q,    // M[2j+1]
-  output logic [7:0] next_low,    // state j
-  output logic [7:0] next_high,   // state j + 32
-  output logic [1:0] decision
+  input  logic [7:0]  metric_p,    // M[2j]
+  input  logic [7:0]  metric_q,    // M[2j+1]
+  output logic [7:0]  next_low,    // state j
+  output logic [7:0]  next_high,   // state j + 32
+  output logic [1:0]  decision
 );
 
   localparam logic [3:0] SLOT = 4'(BUTTERFLY);

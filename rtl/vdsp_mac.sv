@@ -20,28 +20,29 @@ module vdsp_mac #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0][12:0] rows,           // Booth partial products, ones' complement when negative
   output logic [5:0]       signs,          // negative digits
-  output logic [24:0]      product_sum,    // carry-save product, modulo 2^25
-  output logic [24:0]      product_carry,
+  output logic [32:0]      product_sum,    // carry-save product, modulo 2^33
+  output logic [32:0]      product_carry,
   // E2
   input  logic             accumulate,
   input  logic             clr,
   input  logic [14:0]      rounding,
-  input  logic [24:0]      sum_e2,
-  input  logic [24:0]      carry_e2,
+  input  logic [32:0]      sum_e2,
+  input  logic [32:0]      carry_e2,
   output logic [31:0]      acc
 );
 
-  localparam int WIDTH = 25;
-  localparam int ROWS = LEAD ? 14 : 7;
+  // The tree is as wide as the accumulator sum, so that E2 adds its two rows and the base in one adder.
+  localparam int WIDTH = 33;
+  localparam int ROWS = LEAD ? 13 : 7;
 
-  // Each row keeps its sign bit inverted, and the constant below restores the sign weights
+  // Every row keeps its sign bit inverted, and this constant restores the sign weights
   function automatic logic [WIDTH-1:0] sign_correction();
     logic [WIDTH-1:0] total;
     total = '0;
     for (int digit = 0; digit < 6; digit++)
       total = total - (LEAD ? 2 : 1) * (WIDTH'(1) << (12 + 2*digit));
     if (LEAD)
-      total = total - (WIDTH'(1) << 22);
+      total = total - (WIDTH'(1) << 23);
     return total;
   endfunction
 
@@ -79,28 +80,39 @@ module vdsp_mac #(
   end
 
   // TREE INPUTS
-  // The +1 of a negative digit sits in the next row below its first column, the last one in the constant row.
+  // The +1 of a negative digit sits in the next row, below its first column.
   logic [WIDTH-1:0] tree_in [ROWS];
+  logic [WIDTH-1:0] own_row [6];
 
   for (genvar digit = 0; digit < 6; digit++) begin : g_own
     logic [WIDTH-1:0] placed;
 
     assign placed = WIDTH'({~rows[digit][12], rows[digit][11:0]}) << (2*digit);
     if (digit == 0) begin : g_first
-      assign tree_in[digit] = placed;
+      assign own_row[digit] = placed;
     end else begin : g_next
-      assign tree_in[digit] = placed | (WIDTH'(signs[digit - 1]) << (2*digit - 2));
+      assign own_row[digit] = placed | (WIDTH'(signs[digit - 1]) << (2*digit - 2));
     end
   end
 
   if (LEAD) begin : g_pair
-    logic [5:0] pair_signs;
-    logic       use_addend;
+    logic [5:0]  pair_signs;
+    logic        use_addend;
+    logic [15:0] addend_used;
+    logic [1:0]  top_signs;
+    logic [16:0] addend_biased;
 
     assign pair_signs = partner_signs & {6{pair}};
     assign use_addend = pair & add;
+    assign addend_used = addend & {16{use_addend}};
 
-    // Masked partner rows read as zero once the constant row is added
+    // The constant starts at bit 13 and fills the free top of the first row.
+    assign tree_in[0] = own_row[0] | CORRECTION;
+    for (genvar digit = 1; digit < 6; digit++) begin : g_own_rows
+      assign tree_in[digit] = own_row[digit];
+    end
+
+    // Masked partner rows read as zero once the constant is added
     for (genvar digit = 0; digit < 6; digit++) begin : g_partner
       logic [WIDTH-1:0] placed;
 
@@ -112,9 +124,15 @@ module vdsp_mac #(
       end
     end
 
-    assign tree_in[12] = CORRECTION | (WIDTH'(signs[5] ^ pair_signs[5]) << 10) | (WIDTH'(signs[5] & pair_signs[5]) << 11);
-    assign tree_in[13] = WIDTH'({~(addend[15] & use_addend), addend[14:0] & {15{use_addend}}}) << 7;
+    // The +1 of both top digits (weight 2^10) is added to the addend ahead of the tree, so the tree has 13 rows and 5 levels.
+    assign top_signs = {1'b0, signs[5]} + {1'b0, pair_signs[5]};
+    assign addend_biased = {addend_used[15], addend_used} + {12'd0, top_signs, 3'd0};
+    assign tree_in[12] = WIDTH'({~addend_biased[16], addend_biased[15:0]}) << 7;
   end else begin : g_single
+    for (genvar digit = 0; digit < 6; digit++) begin : g_own_rows
+      assign tree_in[digit] = own_row[digit];
+    end
+
     assign tree_in[6] = CORRECTION | (WIDTH'(signs[5]) << 10);
   end
 
@@ -152,10 +170,11 @@ module vdsp_mac #(
   assign product_carry = g_level[LEVELS].row[1];
 
   // ACCUMULATOR
-  logic        acc_clk;
-  logic [24:0] product;
-  logic [31:0] base;
-  logic [32:0] sum;
+  logic             acc_clk;
+  logic [WIDTH-1:0] base;
+  logic [WIDTH-1:0] merged_sum;
+  logic [WIDTH-1:0] merged_carry;
+  logic [WIDTH-1:0] total;
 
   vdsp_clock_gate u_acc_gate (
     .clk       (clk),
@@ -164,11 +183,12 @@ module vdsp_mac #(
     .gated_clk (acc_clk)
   );
 
-  assign product = sum_e2 + carry_e2;
-  assign base = clr ? {17'd0, rounding} : acc;
-  assign sum = {base[31], base} + {{8{product[24]}}, product};
+  assign base = clr ? {18'd0, rounding} : {acc[31], acc};
+  assign merged_sum = base ^ sum_e2 ^ carry_e2;
+  assign merged_carry = ((base & sum_e2) | (base & carry_e2) | (sum_e2 & carry_e2)) << 1;
+  assign total = merged_sum + merged_carry;
 
   always_ff @(posedge acc_clk)
-    acc <= (sum[32] == sum[31]) ? sum[31:0] : {sum[32], {31{sum[31]}}};
+    acc <= (total[32] == total[31]) ? total[31:0] : {total[32], {31{total[31]}}};
 
 endmodule

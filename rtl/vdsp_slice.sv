@@ -77,9 +77,9 @@ module vdsp_slice
   // Slices 4g+2 and 4g+3 form bc and ad in CMAC, so their coefficient half is the same as in MAC.
   logic        negate;
   logic [11:0] multiplicand;
-  logic [24:0] product_sum;
-  logic [24:0] product_carry;
-  logic [49:0] stage;            // carry-save product, or the E1 result of the other classes in 15:0
+  logic [32:0] product_sum;
+  logic [32:0] product_carry;
+  logic [65:0] stage;            // carry-save product, or the E1 result of the other classes in 15:0
   logic [31:0] acc;
 
   assign negate = (POSITION == 1) ? (e1_cmac & ~(ctl_e1.sub & UPPER_GROUP)) : (e1_cmac & ctl_e1.sub & UPPER_GROUP);
@@ -88,28 +88,28 @@ module vdsp_slice
   vdsp_mac #(
     .LEAD (LEAD)
   ) u_mac (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .multiplicand  (multiplicand),
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .multiplicand   (multiplicand),
     .digit_one      (digit_one),
     .digit_two      (digit_two),
     .digit_negative (digit_negative),
-    .negate        (negate),
-    .pair          (e1_cmac),
-    .add           (ctl_e1.add),
-    .addend        (addend),
-    .partner_rows  (partner_rows),
-    .partner_signs (partner_signs),
-    .rows          (rows),
-    .signs         (signs),
-    .product_sum   (product_sum),
-    .product_carry (product_carry),
-    .accumulate    (e2_acc),
-    .clr           (ctl_e2.clr),
-    .rounding      (rounding),
-    .sum_e2        (stage[24:0]),
-    .carry_e2      (stage[49:25]),
-    .acc           (acc)
+    .negate         (negate),
+    .pair           (e1_cmac),
+    .add            (ctl_e1.add),
+    .addend         (addend),
+    .partner_rows   (partner_rows),
+    .partner_signs  (partner_signs),
+    .rows           (rows),
+    .signs          (signs),
+    .product_sum    (product_sum),
+    .product_carry  (product_carry),
+    .accumulate     (e2_acc),
+    .clr            (ctl_e2.clr),
+    .rounding       (rounding),
+    .sum_e2         (stage[32:0]),
+    .carry_e2       (stage[65:33]),
+    .acc            (acc)
   );
 
   // BUTTERFLY
@@ -139,15 +139,19 @@ module vdsp_slice
   logic [7:0] gf_k;
   logic [7:0] e_current;
   logic [7:0] k_current;
+  logic [7:0] gf_multiplicand;
+  logic [7:0] gf_multiplier;
   logic [7:0] gf_product;
   logic [7:0] gf_value;
 
   assign e_current = (e2_gfmac | e2_gfld) ? stage[7:0] : gf_e;
   assign k_current = e2_gfld ? stage[15:8] : gf_k;
+  assign gf_multiplicand = e1_gfmac ? e_current : lane[7:0];
+  assign gf_multiplier = e1_gfmac ? k_current : lane[15:8];
 
   vdsp_gfmul u_gfmul (
-    .multiplicand (e1_gfmac ? e_current : lane[7:0]),
-    .multiplier   (e1_gfmac ? k_current : lane[15:8]),
+    .multiplicand (gf_multiplicand),
+    .multiplier   (gf_multiplier),
     .product      (gf_product)
   );
 
@@ -176,7 +180,7 @@ module vdsp_slice
   );
 
   always_ff @(posedge stage_clk)
-    stage <= {product_carry, product_sum[24:16], stage_low};
+    stage <= {product_carry, product_sum[32:16], stage_low};
 
   // E2 RESULT AND GF REGISTERS
   logic        result_clk;
