@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants early check-floorplan signoff model cases clean
+.PHONY: all test bench mutants early check-floorplan signoff model cases fourstate clean
 
 all: place
 
@@ -15,6 +15,9 @@ mutants:
 
 cases:
 	python3 tests/gen_cases.py
+
+fourstate:
+	bash scripts/fourstate.sh
 
 # IMPLEMENTATION
 include flow/flow.mk

@@ -333,7 +333,7 @@ Sign-off is ``signoff run signoff/salida_vdsp.toml``. CI runs ``signoff run --on
      - gated-flop share, idle-power ratio
    * - scan simulation, planned
      - shift through every chain
-   * - four-state simulation (Icarus), planned
+   * - four-state simulation (Icarus), scripts/fourstate.sh
      - no unknown control output after reset
 
 No figure in this note comes from a run. The runs and their figures are recorded in runs/.

@@ -97,7 +97,7 @@ The expect file holds 64-bit entries. A section header (``5e`` in bits 63:56) gi
 Testbench
 ---------
 
-``tb/salida_vdsp_tb.sv`` holds one module, ``salida_vdsp_tb``, with the design instantiated once as ``dut``. A run is chosen by ``+test=NAME`` and loads its two files from ``tests/cases``. ``core_clk`` runs at ``+period_ns`` (13.333 ns by default) and ``fe_clk`` at 27.344 ns, with phases that do not line up. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. Inputs change at rising edges and outputs are read at rising edges, before the design updates them. It builds with Verilator (``--binary --timing``). The bench alone also builds with Icarus (``-g2012``), but the kit's SRAM model does not, so the runs use Verilator.
+``tb/salida_vdsp_tb.sv`` holds one module, ``salida_vdsp_tb``, with the design instantiated once as ``dut``. A run is chosen by ``+test=NAME`` and loads its two files from ``tests/cases``. ``core_clk`` runs at ``+period_ns`` (13.333 ns by default) and ``fe_clk`` at 27.344 ns, with phases that do not line up. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. Inputs change at rising edges and outputs are read at rising edges, before the design updates them. It builds with Verilator (``--binary --timing``).
 
 The bench keeps a front-end buffer of words that have arrived but have not been taken. A word stays on ``fe_data`` with ``fe_valid`` high until it is taken. Results are compared as they arrive, against every outcome of the section that still matches, and the run fails at the first word that matches none. Besides the result words the bench checks the following rules of the interface specification on every cycle, once the first reset has acted:
 
@@ -134,7 +134,7 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
      - Two decodes of the K = 7, rate 1/2 code with generators 171 and 133 (octal), 200 and 100 steps, with strong bit errors and soft symbols 0 to 7. Back-to-back half-steps over all four crossbar patterns and lanes reused without a read. The generator traces the model's decision words back and must recover both messages. The first decode's survivor metric passes 255, so the metrics wrap.
      - R2
    * - ``rs``
-     - ``GFLD`` and ``GFMAC`` syndromes of an RS(204,188) codeword with five byte errors and of a clean one, checked by the generator against a direct computation. ``GFMUL`` products of edge values, written through all four write-path modes and read back. ``dm_ready`` is high half of the time, so the GF registers see holds.
+     - ``GFLD`` and ``GFMAC`` syndromes of an RS(204,188) codeword with five byte errors and of a clean one, checked by the generator against a direct computation. ``GFMUL`` products of edge values, written through all four write-path modes and read back. A chain of 64 back-to-back ``GFLD``, ``GFMAC`` and ``GFMUL`` operations writes all eight banks at every GF register update, and the rows are read back, so that every slice's ``e`` and ``k`` are seen after each hold. ``dm_ready`` is high half of the time, so these operations see holds in every stage.
      - none
    * - ``workload``
      - The sustained workload: 1024 ``CMAC`` butterflies, 1024 ``ACS`` half-steps and 1024 ``GFMUL`` operations, each kernel in one loop at one operation a cycle, every result sent and checked, then the dependency probe. Its activity gives full-load power.
@@ -149,10 +149,10 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
      - Loads with ``fe_valid`` offered 35% and 50% of the time, and 512 ``MAC`` results under ``dm_ready`` at 30, 90, 5, 60, 15 and 100%. Two grants of 8191 saturate the credit, so the last of 8192 samples waits in the input buffer until the next ``GRANT``.
      - R7
    * - ``halt``
-     - ``HALT`` right after operations, one of them writing, and the write read back. ``HALT`` with 16 and with 40 words under ``dm_ready`` low for 3000 cycles. A restart by ``START`` after 5000 idle cycles. ``WAIT`` right after 128 copy operations while samples arrive at a quarter of the port rate, then the last row written, all copies and the samples read back.
+     - ``HALT`` right after operations, one of them writing, and the write read back. ``HALT`` with 17 words (the result buffer exactly full) and with 41 words under ``dm_ready`` low for 3000 cycles. A restart by ``START`` after 5000 idle cycles. ``WAIT`` right after 128 copy operations while samples arrive at a quarter of the port rate, then the last row written, all copies and the samples read back.
      - R8, S3
    * - ``config``
-     - A control-store word of a 48-iteration loop rewritten, and ``LOOP0`` rewritten while an outer loop of 40 iterations uses it, each after the first results have left. The result must match the model for one landing slot after the first iteration, so that the switch happens once and every iteration is wholly old or new. Last, three loops of levels 0, 2 and 1, started in that order, end at one address.
+     - A control-store word of a 48-iteration loop rewritten, and ``LOOP0`` rewritten while an outer loop of 40 iterations uses it, each after the first results have left. The result must match the model for one landing slot after the first iteration, so that the switch happens once and every iteration is wholly old or new. Three loops of levels 0, 2 and 1, started in that order, end at one address. For every pair of levels, an inner ``LOOP`` of one pass stands right before the end address that it shares with an outer loop, so that the outer loop decides the branch while the ``LOOP`` is still being fetched, and once more with a middle level deciding. Last, a ``REGS`` packet for ``LOOP0`` to ``LOOP2`` is followed at once by ``COEF`` and ``CODE`` packets for the same indices, and a program reads all three.
      - R9
    * - ``conflict``
      - Reads 6, 7 and 8 slots after a write of the same bank (old word, stale lanes with ``CONFLICT``, new word), a two-bank read in which only the written bank is stale, a conflict on another row, none on another bank, ``STAT`` clearing the sticky bits, ``JUMP`` taking two slots and a loop branch taking none (both seen through a conflict at distance 7). Also unknown packet kinds (``BADPKT``), register indices without a register, ``CODE`` and ``COEF`` packets and the program counter wrapping at 511, ``CSTEP``, ``LOOP0``, a permuted crossbar pattern, bit-reversed addressing over 4 and 9 bits, and modulo addressing with strides of 3 and 129.
@@ -164,9 +164,7 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
      - R10 to R13 and S5 are physical and are covered by the flow and sign-off reports.
      -
 
-The ``symbols4k`` schedule is a stand-in with the operation count of the interface specification, not a transform. Each of 12 stages is 1024 in-place ``CMAC`` butterflies with ``add`` and ``sub`` over the whole symbol, plus 8 slots at its end, and after every third stage a reordering pass of 512 ``MOVE`` operations on half rows exchanges neighbouring banks. That comes to 14,469 slots, and the readout to 4,098.
-
-Note that the 512 ``MOVE`` operations of a pass move only half of the symbol. A ``MOVE`` that reads and writes all eight banks conflicts with the one issued 7 slots later at one operation a cycle, so a pass that moves every word takes 1024 half-row operations. With four such passes the schedule is 16,517 slots rather than the 14,500 that the specification states, so the longest ``fe_ready`` low time grows by 2,048 cycles and the front-end buffer by about 250 words.
+The ``symbols4k`` schedule is a stand-in with the operation count of the interface specification, not a transform. Each of 12 stages is 1024 in-place ``CMAC`` butterflies with ``add`` and ``sub`` over the whole symbol, plus 8 slots at its end. After every third stage a reordering pass of 1024 ``MOVE`` operations on half rows exchanges neighbouring banks. The pass moves every half row once, in two loops over the 512 rows, and the ``LOOP`` slot between the loops keeps every two moves that are seven slots apart on opposite halves. From the end of ``WAIT`` to the first readout operation the model counts 16,523 slots, within the 16,600 cycles of the specification, and the readout takes 4,096.
 
 Figures
 -------
@@ -196,3 +194,35 @@ Figures
    * - ``busy_from_ns``, ``busy_to_ns``
      - ``workload``
      - Simulated time at the start and end of the workload program.
+
+Mutants
+-------
+
+The mutant check of ``signoff`` draws its mutants from the RTL and counts one as caught when some run fails or hangs. The survivors below cannot be caught at the ports, and we list them with the reason. The first two come from the default draw, the third from ``--seed 2``.
+
+On this revision ``signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`` catches 29 of 30 mutants over all modules and 19 of 20 in control logic. With ``--seed 2`` it catches 30 of 30 (two set aside by rule and redrawn) and 19 of 20. The twelve runs take about 6 s one after another on a Verilator build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Reason
+   * - ``vdsp_sync.sv``: ``sync_stage1`` of ``u_stream_in.u_fifo.u_write_gray_sync`` never reset
+     - The first stage differs from the original only if the write pointer is not zero while the read side of the FIFO leaves reset. A core reset clears the write side within three ``fe_clk`` edges (82 ns), and the read side stays in reset for at least the 110 ns minimum, so the stage has sampled a zero pointer at several ``core_clk`` edges before the release. ``fe_rst_n`` clears the write pointer at once, and after its release the read side leaves reset within two ``core_clk`` edges (26.7 ns), ahead of the write side (at least 27.3 ns) and of its first write three ``fe_clk`` edges later. Both resets together act as the later of the two. Only a core reset shorter than the minimum could show the mutant.
+   * - ``vdsp_seq.sv``: ``config_kind == 2'd2`` stuck at 1 in ``regs_word``
+     - ``regs_word`` is only used in ``CFG_REG`` and ``CFG_LOOP``. The sequencer is in those states only in the cycle after it decided a ``REGS`` word, and that word is still presented then, because it is taken in that cycle and ``config_kind`` is loaded only together with the next presented word. So ``config_kind`` is 2 whenever ``regs_word`` matters. Only an open clock gate in scan shift could load ``config_kind`` ahead of its word.
+   * - ``vdsp_seq.sv``: ``!new_branch`` stuck at 1 in ``loop_leave``
+     - The mutant leaves an outer loop that is on its last pass at the end address it shares with an inner ``LOOP`` in F2 whose one-instruction body repeats. The original leaves the same loop at the same address once the inner loop has finished. In between, a loop with no passes left neither branches nor blocks another level, so the fetch order is the same. The ``config`` run has this case (``LOOP1`` with a count of 3 before the shared end) and passes with the mutant.
+
+Four-state simulation
+---------------------
+
+``scripts/fourstate.sh`` runs ``tests/fourstate_tb.sv`` in Icarus (``-g2012``) on the RTL of ``design.json``, or with a netlist as its argument on that netlist and the kit's cell models. Every register starts unknown. Both resets are asserted for 200 ns, and from 110 ns into them the bench reads ``fe_ready`` at every falling edge of ``fe_clk``, and ``dm_valid``, ``scan_out`` and, while ``dm_valid`` is high, ``dm_data`` at every falling edge of ``core_clk``. An unknown bit in any of them fails the run. The stream then loads a short program, an unknown header and eight samples. The program sends the eight samples and a status word, and is started again after a core reset alone. Last, ``fe_rst_n`` is asserted alone and ``fe_ready`` must rise again. The 18 result words are also compared with their values, so the run cannot pass without traffic.
+
+Icarus does not compile the kit's SRAM model as shipped, because it uses ``mem`` above its declaration. The script writes a copy into its work folder (``build/fourstate``, or ``FOURSTATE_WORK``) with the declaration moved up, a timescale added and the access messages turned off, and fails if the model no longer has that shape. It also fails on a missing tool or kit file, a compile error, a time-out (900 s) and a run that does not end with ``FOURSTATE PASS``.
+
+On this revision the script passes on the RTL (4.6 us simulated) and on the synthesized netlist ``1_2_yosys.v`` of the base flow. It has not been run on a routed netlist.
+
+The patch ``tests/faults/fourstate_no_reset.patch`` removes the reset of ``dm_valid`` in ``vdsp_stream_out``. On a copy of the project with it applied, the script fails with ``FOURSTATE FAIL: dm_valid is unknown at 138.3 ns``.
+

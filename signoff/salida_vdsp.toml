@@ -32,3 +32,9 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+name = "fourstate_no_reset"
+patch = "tests/faults/fourstate_no_reset.patch"
+command = "bash scripts/fourstate.sh"
+says = "dm_valid is unknown"

@@ -483,6 +483,19 @@ def case_rs():
         program.emit(gfmul(rmask=half, wmask=half, sx=k % 4, out=k))
     program.emit(*[nop()] * 8, seta(READ, 192))
     readback(program, 16, "written")
+
+    # back-to-back GF operations under result holds, every slice written out
+    # The GFMUL writes nothing, so that the read seven slots after it meets no write.
+    program.emit(seta(READ, 160), seta(WRITE, 256), move(rmask=0xFF))
+    program.loop(0, 8, "held")
+    chain = [gfld(wmask=0xFF, out=0), gfmac(wmask=0xFF, out=1), gfmac(wmask=0xFF, out=2),
+             gfld(wmask=0xFF, out=3), gfmac(rmask=0xFF, wmask=0xFF, out=4), gfmul(out=5),
+             gfmac(wmask=0xFF, out=6), gfld(wmask=0xFF, out=7)]
+    program.emit(*chain[:-1])
+    program.label("held")
+    program.emit(chain[-1])
+    program.emit(*[nop()] * 8, seta(READ, 256))
+    readback(program, 56, "chained")
     program.emit(halt())
     case.send(case.install(program))
 
@@ -835,12 +848,12 @@ def case_halt():
     case.send([start(32)])
     case.end()
 
-    # HALT with the result buffer full under back-pressure, then with holds before it
+    # HALT with the 17-word result buffer exactly full under back-pressure, then with holds before it
     for address, rows in ((48, 2), (80, 5)):
         program = Program(address)
         program.emit(seta(READ, 0))
         readback(program, rows, "full")
-        program.emit(halt())
+        program.emit(stat(), halt())
         case.send(case.install(program))
         case.op(DMREADY, 0)
         case.begin()
@@ -975,6 +988,45 @@ def case_config():
     case.send(case.install(program))
     case.begin()
     case.send([start(300)])
+    case.end()
+
+    # an inner loop of one pass right before a shared end, so that an outer level decides the branch there
+    case.send(regs(LOOP0, [1, 1, 1]))
+    program = Program(340)
+    program.emit(seta(READ, 8))
+    for index, (outer, inner, count) in enumerate(((1, 0, 1), (2, 0, 0), (0, 1, 0), (2, 1, 1), (0, 2, 1),
+                                                   (1, 2, 0))):
+        program.loop(outer, 3, f"decide{index}")
+        program.emit(move(rmask=0xFF, out=index))
+        program.loop(inner, count, f"decide{index}")
+        program.label(f"decide{index}")
+        program.emit(move(out=7 - index))
+    program.loop(0, 2, "middle")
+    program.emit(move(rmask=0xFF, out=1))
+    program.loop(2, 2, "middle")
+    program.emit(move(out=2))
+    program.loop(1, 1, "middle")
+    program.label("middle")
+    program.emit(move(out=6))
+    program.emit(halt())
+    case.send(case.install(program))
+    case.begin()
+    case.send([start(340)])
+    case.end()
+
+    # a REGS packet followed at once by COEF and CODE packets of the same index
+    case.send(regs(LOOP0, [2, 3, 4]) + coef(6, [rng.getrandbits(32) for _ in range(3)])
+              + code(6, [move(out=3), move(out=5), halt()]))
+    program = Program(400)
+    program.emit(seta(READ, 32), seta(COEFFICIENT, 6))
+    for level in range(3):
+        program.loop(level, 0, f"count{level}")
+        program.label(f"count{level}")
+        program.emit(move(rmask=0xFF, out=2 * level))
+    program.emit(mac(rmask=0xFF, clr=1, cinc=1, out=1), mac(cinc=1, out=4), mac(out=6), jump(6))
+    case.send(case.install(program))
+    case.begin()
+    case.send([start(400)])
     case.end()
     return case
 
@@ -1121,11 +1173,17 @@ def case_symbols4k(symbols=2):
     program.emit(nop(), nop(), nop())
     program.label("stage")
     program.emit(nop())
+    # Two loops over all 512 rows move every half row once. The LOOP between them keeps halves alternating at
+    # distance 7, so no move meets the write of the one before.
     program.emit(seta(READ, 0), seta(WRITE, 0))
-    program.loop(0, 256, "reorder")
+    program.loop(0, 256, "reorder_low")
     program.emit(move(rmask=0x0F, wmask=0x0F, sx=3))
-    program.label("reorder")
+    program.label("reorder_low")
     program.emit(move(rmask=0xF0, wmask=0xF0, sx=3))
+    program.loop(0, 256, "reorder_high")
+    program.emit(move(rmask=0xF0, wmask=0xF0, sx=3))
+    program.label("reorder_high")
+    program.emit(move(rmask=0x0F, wmask=0x0F, sx=3))
     program.emit(nop(), nop(), nop(), nop())
     program.label("group")
     program.emit(nop())

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+work="${FOURSTATE_WORK:-build/fourstate}"
+netlist="${1:-}"                 # a gate netlist in place of the RTL
+
+fail() {
+  echo "FOURSTATE FAIL: $*"
+  exit 1
+}
+
+# TOOLS AND KIT FILES
+for tool in iverilog vvp python3 timeout; do
+  command -v "$tool" >/dev/null || fail "missing tool: $tool"
+done
+cells="${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+sram="${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
+  [ -f "$file" ] || fail "missing kit file: $file"
+done
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || fail "missing netlist: $netlist"
+fi
+
+mkdir -p "$work"
+rm -f "$work/fourstate.vvp" "$work/compile.log" "$work/run.log"
+
+# SRAM MODEL
+# Icarus rejects the shipped model, which uses mem in an always block above its declaration. The copy in
+# the work folder moves the declaration up, gives the file a timescale and turns off the access messages.
+python3 - "$sram" "$work/sram_model.v" <<'EOF'
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+declaration = re.compile(r"^[ \t]*reg \[DATA_WIDTH-1:0\][ \t]+mem \[0:RAM_DEPTH-1\];[ \t]*\n", re.M)
+found = declaration.findall(text)
+if len(found) != 1:
+    sys.exit(f"FOURSTATE FAIL: {len(found)} declarations of mem in {source}")
+text = declaration.sub("", text)
+first_always = text.find("  always @(posedge clk0)")
+if first_always < 0:
+    sys.exit(f"FOURSTATE FAIL: no port 0 always block in {source}")
+text = text[:first_always] + found[0] + "\n" + text[first_always:]
+text, changed = re.subn(r"parameter VERBOSE = 1\b", "parameter VERBOSE = 0", text)
+if changed != 1:
+    sys.exit(f"FOURSTATE FAIL: no VERBOSE parameter in {source}")
+open(target, "w").write("`timescale 1ns / 1ps\n" + text)
+EOF
+
+# SOURCES
+if [ -n "$netlist" ]; then
+  design=("$netlist")
+else
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  [ "${#design[@]}" -gt 0 ] || fail "design.json lists no files"
+fi
+
+# COMPILE AND RUN
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -Irtl -s fourstate_tb -o "$work/fourstate.vvp" \
+  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram_model.v" "${design[@]}" tests/fourstate_tb.sv \
+  > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "iverilog could not compile the design"; }
+
+status=0
+timeout 900 vvp -n "$work/fourstate.vvp" > "$work/run.log" 2>&1 || status=$?
+grep -E "^(FOURSTATE|fourstate)" "$work/run.log" || true
+[ "$status" -eq 0 ] || fail "vvp ended with status $status (124 is the time-out), see $work/run.log"
+grep -q "^FOURSTATE FAIL" "$work/run.log" && exit 1
+grep -q "^FOURSTATE PASS$" "$work/run.log" || fail "the run ended without FOURSTATE PASS, see $work/run.log"
