@@ -1,0 +1,69 @@
+export DESIGN_NAME = salida_vdsp
+export DESIGN_NICKNAME = salida_vdsp
+export PLATFORM = sky130hd
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+VIEWS_DIR = $(WORK_HOME)/views
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/salida_vdsp_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export PLATFORM_TCL = $(FLOW_DIR)/session.tcl
+
+# MACROS
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Module boundaries above 500 gate equivalents survive until ABC, which then maps each slice
+# and crossbar stage on its own. One ABC pass with the delay mapping script, and no adder
+# map, keeps the multipliers and accumulators off ripple chains.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 500
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+# ABC maps with the typical library, which is about twice as fast as the slow corner.
+export ABC_CLOCK_PERIOD_IN_PS = 6800
+# Enable flops would need the slower sedfxtp scan cells.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# FLOORPLAN
+-include $(WORK_HOME)/outline/$(FLOW_VARIANT).mk
+export MACRO_CHANNEL_UM = 20
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.40
+# Left to itself buffer_ports picks a delay cell.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# CLOCK TREE AND ROUTING
+export HOLD_SLACK_MARGIN = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl

@@ -1,0 +1,80 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_VARIANT ?= base
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/salida_vdsp/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/salida_vdsp/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/salida_vdsp/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_OUTLINE = $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk
+FLOW_VIEWS = $(FLOW_WORK)/views
+FLOW_SRAM_LEF = $(FLOW_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_SRAM_LIB = $(FLOW_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+VERILOG_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
+# Standard-cell area for the outline, in um2; empty takes it from synthesis.
+OUTLINE_CELL_AREA ?=
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+    VERILOG_FILES="$(VERILOG_FILES)" NUM_CORES=8
+
+FLOW_COMMON = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/session.tcl $(FLOW_ROOT)/constraints/salida_vdsp_func.sdc \
+    $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB)
+SYNTH_INPUTS = $(VERILOG_FILES) $(FLOW_COMMON)
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_OUTLINE) $(FLOW_COMMON) \
+    $(addprefix $(FLOW_ROOT)/flow/,footprint.tcl macros.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
+GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl scan_stitch.tcl)
+PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl place_repair.tcl)
+
+# A stage runs again when the content of its inputs, or the tools, change; dates are not read.
+# $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( (sha256sum $(2); echo "$(FLOW_VARIANT) $(OUTLINE_CELL_AREA)"; openroad -version; yosys -V) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ -f $(FLOW_STAMPS)/$(1) ] && [ "$$(cat $(FLOW_STAMPS)/$(1))" = "$$hash" ]; then \
+	    echo "$(1): inputs unchanged, $(notdir $(3)) kept"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/$(1) && $(4) && echo "$$hash" > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: flow-views synth floorplan global-place place ci-flow check-floorplan
+
+flow-views:
+	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
+
+synth: flow-views
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+$(FLOW_OUTLINE): synth
+	python3 $(FLOW_ROOT)/flow/floorplan.py --lef $(FLOW_SRAM_LEF) --out $@ \
+	    $(if $(OUTLINE_CELL_AREA),--cell-area $(OUTLINE_CELL_AREA),--stat $(FLOW_REPORTS)/synth_stat.txt)
+
+floorplan: $(FLOW_OUTLINE)
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
+
+global-place: floorplan
+	$(call flow_stage,global_place,$(GLOBAL_PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+ci-flow: global-place
+	CI_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -threads 8 -exit $(FLOW_ROOT)/flow/ci_check.tcl
+
+check-floorplan: place
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --config $(FLOW_ROOT)/flow/config.mk
+
+FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_SRAM_LEF)
+FLOW_PICTURE = klayout -zz -r $(FLOW_ROOT)/flow/layout_picture.py -rd lefs="$(FLOW_LEFS)" -rd source=$(FLOW_REPORTS)/3_place.def
+
+.PHONY: place-pictures
+place-pictures: place
+	rm -f $(FLOW_REPORTS)/3_congestion.rpt $(FLOW_REPORTS)/3_congestion.png
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb PLACED_DEF=$(FLOW_REPORTS)/3_place.def CONGESTION_REPORT=$(FLOW_REPORTS)/3_congestion.rpt \
+	    openroad -no_init -threads 8 -log $(FLOW_LOGS)/3_congestion.log -exit $(FLOW_ROOT)/flow/congestion.tcl
+	$(FLOW_PICTURE) -rd png=$(FLOW_REPORTS)/3_place.png
+	@# The router writes no report where nothing overflows.
+	if [ -f $(FLOW_REPORTS)/3_congestion.rpt ]; then \
+	    $(FLOW_PICTURE) -rd png=$(FLOW_REPORTS)/3_congestion.png -rd markers=$(FLOW_REPORTS)/3_congestion.rpt; \
+	else echo "place-pictures: no global-route overflow, no congestion markers"; fi
