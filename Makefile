@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants early check-floorplan signoff model cases fourstate clean
+.PHONY: all ci function bench mutants early fourstate cases signoff clean
 
 all: place
 
@@ -10,8 +10,8 @@ all: place
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench -j $(JOBS)
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/ci/mutants -j $(JOBS)
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(JOBS)
 
 cases:
 	python3 tests/gen_cases.py
@@ -22,18 +22,15 @@ fourstate:
 # IMPLEMENTATION
 include flow/flow.mk
 
-early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/ci/early -j $(JOBS)
+early: global-place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early -j $(JOBS)
 
-check-floorplan: place
-	python3 scripts/check_floorplan.py $(PLACED_ODB)
+# CONTINUOUS INTEGRATION
+ci: function ci-flow early check-floorplan fourstate
 
 # SIGN-OFF
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS)
-
-test:
-	bash .ci/run
 
 clean:
 	rm -rf build/flow build/ci build/signoff

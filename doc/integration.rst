@@ -1,7 +1,7 @@
 Salida-VDSP integration notes
 =============================
 
-Salida-VDSP is delivered as one hard block of 3515.90 x 2343.28 um, the outline derived in the design specification and frozen with the RTL. Its ten SRAM macros sit in rows along the north and south edges. The sample input faces the front end on the west edge, and the result output abuts the demapper on the east edge. Signals use met1 to met4, and the power grid uses met4 and met5. The block is placed in R0, because a mirror would swap the port edges or move the reserved tracks.
+Salida-VDSP is delivered as one hard block of 3515.78 x 2341.92 um, the outline derived in the design specification and frozen with the RTL. Its ten SRAM macros sit in rows along the north and south edges. The sample input faces the front end on the west edge, and the result output abuts the demapper on the east edge. Signals use met1 to met4, and the power grid uses met4 and met5. The block is placed in R0, because a mirror would swap the port edges or move the reserved tracks.
 
 Ports and budgets
 -----------------
@@ -76,9 +76,9 @@ The chip's tuner-control routes cross the block from east to west on reserved me
 Item                   Value
 =====================  ==========================================================
 layer                  met3, horizontal
-tracks                 y = 11.22 + 2.72 i um from the block origin, i = 153 to 700
-count and span         548 tracks, y = 427.38 to 1915.22 um
-extent                 the full block width, 0 to 3515.90 um, ring included
+tracks                 y = 428.06 + 2.72 i um from the block origin, i = 0 to 546
+count and span         547 tracks, y = 428.06 to 1913.18 um
+extent                 the full block width, 0 to 3515.78 um, ring included
 block origin           on the chip's 0.68 um met3 grid, with these tracks on the chip's reserved ones
 =====================  ==========================================================
 

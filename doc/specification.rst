@@ -200,9 +200,9 @@ Floorplan
 
 The outline is a 1.5:1 rectangle with five macros along the north edge and five along the south edge, port 0 toward the core. It is the larger of the outline that the macro rows need and the one that gives 45% utilization, and it is frozen with the RTL.
 
-The macro rows set the core width, 5 x 683.10 + 4 x 20 = 3495.50 um. The ring outside the core is 10.20 um (15 met3 pitches), which puts the rails on multiples of 0.68 um and keeps the met3 tracks off them. The die is 3495.50 + 2 x 10.20 = 3515.90 um wide, and 3515.90 / 1.5 = 2343.93 um would be its height. The core height 2343.93 - 20.40 = 2323.53 um is rounded down to 854 rows of 2.72 um, 2322.88 um, which gives a die of 3515.90 x 2343.28 um (aspect 1.5004). The band between the macro rows is 2322.88 - 2 x 416.54 = 1489.80 um tall.
+The macro rows set the core width, 5 x 683.10 + 4 x 20 = 3495.50 um, rounded up to the 0.46 um site grid, 3495.54 um. The ring outside the core is 10.12 um in x and 10.88 um (four rows) in y, so that the core origin and every rail lie on multiples of 0.68 um and keep the met3 tracks off the rails. The die is 3495.54 + 2 x 10.12 = 3515.78 um wide, and 3515.78 / 1.5 = 2343.85 um would be its height. The core height 2343.85 - 2 x 10.88 = 2322.09 um is rounded down to 853 rows of 2.72 um, 2320.16 um, which gives a die of 3515.78 x 2341.92 um (aspect 1.5012). The band between the macro rows is 2320.16 - 2 x 416.54 = 1487.08 um tall.
 
-Utilization counts standard cells, taps and macros over the core, as the flow computes it. The core is 3495.50 x 2322.88 um = 8.120 mm2 and the ten macros are 10 x 683.10 x 416.54 um = 2.845 mm2, so 45% leaves 0.45 x 8.120 - 2.845 = 0.808 mm2 for standard cells and taps. If trial synthesis gives more, the 45% outline is the larger, with a core area of (cells + 2.845 mm2) / 0.45, and the floorplan is derived again from it.
+Utilization counts standard cells, taps and macros over the core, as the flow computes it. The core is 3495.54 x 2320.16 um = 8.110 mm2 and the ten macros are 10 x 683.10 x 416.54 um = 2.845 mm2, so 45% leaves 0.45 x 8.110 - 2.845 = 0.805 mm2 for standard cells and taps. If trial synthesis gives more, the 45% outline is the larger, with a core area of (cells + 2.845 mm2) / 0.45, and the floorplan is derived again from it.
 
 ==========  =====  =========  ===========
 Instance    Row    x (um)     Orientation
@@ -219,7 +219,7 @@ u_bank6     south  2109.30    MX
 u_bank7     south  2812.40    MX
 ==========  =====  =========  ===========
 
-x is the macro's west edge from the core's west edge. The north row lies at y = 2322.88 - 416.54 = 1906.34 um and the south row at 0, both flush with the core edge. The west macros are mirrored so that their control pins (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) face the 20 um channel to the first bank rather than the die edge. The channels carry those pins and the port-1 ties, and hold no standard cells except tie cells.
+x is the macro's west edge from the core's west edge. The north row lies at y = 2320.16 - 416.54 = 1903.62 um and the south row at 0, both flush with the core edge. The west macros are mirrored so that their control pins (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) face the 20 um channel to the first bank rather than the die edge. The channels carry those pins and the port-1 ties, and hold no standard cells except tie cells.
 
 Placement inside the band follows the data.
 
@@ -231,7 +231,7 @@ Placement inside the band follows the data.
 Reserved tracks and routing capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A row is 2.72 um and the met3 pitch is 0.68 um, so each row holds four met3 tracks, 0.34, 1.02, 1.70 and 2.38 um above its lower rail. The chip reserves the one at 1.02 um in each row between the macro rows. These are rows 153 to 700 of the core (548 tracks), at y = 11.22 + 2.72 i um from the die origin, from 427.38 to 1915.22 um. The floorplan script puts a minimum-width met3 obstruction on each of them across the full die width, before pins and routing, and west and east pins use the other three tracks.
+A row is 2.72 um and the met3 pitch is 0.68 um, so each row holds four met3 tracks, 0.34, 1.02, 1.70 and 2.38 um above its lower rail. The chip reserves the one at 1.02 um in each row between the macro rows, and the same phase continues on the two tracks that lie between the macro rows but beyond the last rows, just above the south macros (427.42 um from the die origin) and just below the north macros (1914.50 um). That makes 547 tracks, at y = 428.06 + 2.72 i um (i = 0 to 546) from the die origin, up to 1913.18 um. The floorplan script puts a minimum-width met3 obstruction on each of them across the full die width, before pins and routing, and west and east pins use the other tracks.
 
 The via stacks from the met4 straps down to the rails cut the tracks at 0.34 and 2.38 um, and only the 1.70 um track carries a long east-west run, one per row or 1000 / 2.72 = 368 per mm. At least 256 read bits and 128 to 256 write bits cross the array's north-south midline. The 1.2 mm of array height gives 1200 / 2.72 = 441 clean met3 tracks, which carry all read bits and at least 185 write bits, and the rest fall to met1. Congestion is judged at global placement.
 
@@ -266,13 +266,13 @@ Power grid
 Layer     Direction   Width (um)   Pitch per net   Extent
 ========  ==========  ===========  ==============  ==============================
 met1      horizontal  0.48         5.44            rails along the rows
-met4      vertical    1.60         27.20           the band, clear of the macros
+met4      vertical    1.60         27.14           the band, clear of the macros
 met5      horizontal  1.60         27.20           full width, across the macros
 ========  ==========  ===========  ==============  ==============================
 
 The met5 straps join the met4 sides of each macro's supply ring. Signals use met1 to met4, and nothing but the grid uses met5. The block's supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps on the west and east edges, where the chip grid joins, and the IR analysis feeds only there.
 
-Static drop must stay at or below 3% per net, 54 mV at 1.80 V, with each SRAM taken as 5 mW. The worst point lies halfway between the west and east feeds. A strap fed at both ends drops I R / 8, where R = 0.0285 x 3515.90 / 1.60 = 62.6 ohm end to end (met5 at 0.0285 ohm per square). With 2322.88 / 27.20 = 85 straps per net, the lateral drop is 62.6 / (85 x 8) = 0.092 ohm times the block current. Each 100 mW of block power (56 mA) costs 5.1 mV there, and the vias, the rails and the macro rings keep most of the limit.
+Static drop must stay at or below 3% per net, 54 mV at 1.80 V, with each SRAM taken as 5 mW. The worst point lies halfway between the west and east feeds. A strap fed at both ends drops I R / 8, where R = 0.0285 x 3515.78 / 1.60 = 62.6 ohm end to end (met5 at 0.0285 ohm per square). With 2320.16 / 27.20 = 85 straps per net, the lateral drop is 62.6 / (85 x 8) = 0.092 ohm times the block current. Each 100 mW of block power (56 mA) costs 5.1 mV there, and the vias, the rails and the macro rings keep most of the limit.
 
 In the chip the drops add. The chip's grid drops from its pads to the strap ends, and the block drops from the strap ends to its cells. The 3% is the block's share, computed with ideal sources at the strap ends, and the chip must keep the strap ends within the chip's share. A strap fed at one end only drops I R / 2, four times as much, and both edges must be connected.
 

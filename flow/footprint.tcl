@@ -33,15 +33,22 @@ set band_rows [lsort -integer -index 0 -unique $band_rows]
 # RESERVED TRACKS
 # The second met3 track above each row's lower rail belongs to the chip. A minimum-width
 # obstruction on it across the whole die keeps every block shape off it.
+# The reserved phase continues past the last rows: a track in that phase just above the
+# south macros' top edge or just below the north macros' bottom edge lies between the
+# macro rows too, so it is blocked as well.
 set half_width [expr {[$met3 getWidth] / 2}]
-set reserved 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row $band_rows {
     lassign $row row_y tracks
     if {[llength $tracks] != 4 || [lindex $tracks 1] - $row_y != round(1.02 * $dbu)} {
         utl::error FLW 910 "Row at [expr {double($row_y) / $dbu}] um has met3 tracks at\
             offsets other than 0.34, 1.02, 1.70 and 2.38 um: the core origin is off the 0.68 um grid."
     }
-    set y [lindex $tracks 1]
+}
+set phase [lindex [lindex [lindex $band_rows 0] 1] 1]
+set reserved 0
+foreach y $track_ys {
+    if {$y <= $band_low || $y >= $band_high || ($y - $phase) % $row_height != 0} continue
     odb::dbObstruction_create $block $met3 [$die xMin] [expr {$y - $half_width}] [$die xMax] [expr {$y + $half_width}]
     incr reserved
 }

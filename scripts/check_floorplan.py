@@ -152,8 +152,11 @@ def reserved_tracks(block, tech, roles, dbu):
     south_top = max(roles[name].getBBox().yMax() for name, _ in SOUTH_ROW)
     north_bottom = min(roles[name].getBBox().yMin() for name, _ in NORTH_ROW)
     offset = round(RESERVED_OFFSET_UM * dbu)
-    rows = {row.getOrigin()[1]: row.getSite().getHeight() for row in block.getRows()}
-    return sorted(y + offset for y, height in rows.items() if y >= south_top and y + height <= north_bottom)
+    rows = block.getRows()
+    height = rows[0].getSite().getHeight()
+    phase = min(row.getOrigin()[1] for row in rows) + offset
+    grid = block.findTrackGrid(tech.findLayer("met3")).getGridY()
+    return sorted(y for y in grid if south_top < y < north_bottom and (y - phase) % height == 0)
 
 
 def met3_shapes(block, tech, report):

@@ -18,6 +18,16 @@ sdc = ["constraints/salida_vdsp_func.sdc"]
 name = "shift"
 sdc = ["constraints/salida_vdsp_shift.sdc"]
 
+# Ports that the specification budgets only in shift mode (scan, test, clocks and
+# resets) carry the shift-mode budget in the functional mode as well.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fe_rst_n"]

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one flow run of the full-size design, identified by the commit of its RTL and flow. Timing is at the placed stage with estimated (placement) parasitics and ideal clocks, read with the functional SDC (``scan_en`` and ``test_mode`` held at 0), at ss_100C_1v60 for setup and ff_n40C_1v95 for hold. The SRAM has a typical view only, so every figure that passes through a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GRT overflow
+     - DRC
+     - Cells (synth / placed)
+     - Utilization
+   * - T1
+     - 4b0ab6e
+     - detailed placement
+     - -0.10
+     - -0.42
+     - not read
+     - 0
+     - not routed
+     - 97,019 / not counted
+     - 42.9% estimated
+   * - T2
+     - 13ce643
+     - detailed placement
+     - +0.04
+     - 0.00
+     - +0.06
+     - 0
+     - not routed
+     - 95,413 / 104,011
+     - 45%
+
+Records: ``trial1.rst`` and ``trial2.rst``.
