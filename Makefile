@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all ci function bench mutants early fourstate cases signoff clean
+.PHONY: all ci function bench mutants early fourstate scan-shift gated-share cases signoff clean
 
 all: place
 
@@ -18,6 +18,12 @@ cases:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+scan-shift: place
+	bash scripts/scan_shift.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_scan_chains.txt
+
+gated-share: synth
+	python3 scripts/gated_share.py $(FLOW_RESULTS)/1_2_yosys.v
 
 # IMPLEMENTATION
 include flow/flow.mk

@@ -66,7 +66,7 @@ The architecture plan was reviewed against the statement of work before design w
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious
      - The array and crossbar span at least 1.2 mm of the band at a low density, and the floorplan counts one clean met3 track per row.
-     - congestion map at global placement (``make ci-flow``), global-route overflow planned
+     - global route after placement, run T2 (no overflow, met3 at 12% of its derated capacity); global route after the clock tree planned
    * - R12
      - ``u_cstore`` in R0 and ``u_coef`` in MX put ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` on the core's west boundary, reachable only through the 10 um ring.
      - minor
@@ -76,7 +76,7 @@ The architecture plan was reviewed against the statement of work before design w
      - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
      - minor
      - Read-data registers within 100 um of the pins.
-     - capacitance check of sign-off, register strips in ``scripts/check_floorplan.py``
+     - capacitance check of sign-off (electrical), planned; the strip distance is not checked by a project script yet
    * - S1
      - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
      - serious
@@ -109,3 +109,12 @@ The architecture plan was reviewed against the statement of work before design w
      - bench run ``conflict`` (distances 6, 7 and 8)
 
 The table gives no results. The outcome of each covering run is recorded in runs/.
+
+Open weaknesses
+---------------
+
+These were found by reasoning and by unit benches after the reviews, and stay listed until a run or a change closes them.
+
+- An own-domain reset clears that side's FIFO pointer at once, while the other side's copy of the reset arrives two synchronizer stages later. The other side's pointer synchronizer can then pass a torn pointer for up to a cycle, and it is safe only because that synchronizer sees the raw reset no later than the cleared pointer. The bench run ``resets`` sweeps the reset over the clock phases with zero-delay synchronizers, so it does not show a metastable resolution. The stream input and its synchronizers must be placed together at the west edge.
+- The control-store word read after the falling edge feeds the LOOP and JUMP decode and the next fetch address in half a cycle. It is the worst setup path at placement (+0.04 ns in run T2) and rests on the SRAM's typical-only model.
+- The front-end side may take a word for up to three ``fe_clk`` edges after ``core_rst_n`` falls, and discards it with the packet that the reset cuts off. The interface specification states this window.

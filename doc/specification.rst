@@ -324,14 +324,16 @@ Sign-off is ``signoff run signoff/salida_vdsp.toml``. CI runs ``signoff run --on
    * - Check
      - Targets
    * - ``scripts/check_floorplan.py``, in CI
-     - utilization, keep-outs, pin sides, macro orientation, reserved-track obstructions, padding, register strips, scan chains, routing layers
+     - utilization, keep-outs, pin sides, macro orientation, reserved-track obstructions, padding, scan chains, routing layers
    * - script after the clock tree, planned
      - insertion delay, skew, non-leaf clock layers, read-data register clock no later than ``clk0``
    * - script after routing, planned
      - no shape on a reserved track
+   * - scripts/gated_share.py on a netlist
+     - gated-flop share
    * - script on the workload and idle runs, planned
-     - gated-flop share, idle-power ratio
-   * - scan simulation, planned
+     - idle-power ratio
+   * - scan simulation (Icarus), scripts/scan_shift.sh
      - shift through every chain
    * - four-state simulation (Icarus), scripts/fourstate.sh
      - no unknown control output after reset

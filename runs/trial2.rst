@@ -23,6 +23,51 @@ Timing read with the functional SDC and placement parasitics, ideal clocks:
      - +7.18
      - +0.32
 
+Worst setup slack by stage at ss_100C_1v60 (every core_clk endpoint classed by the register it ends at; scan-data pins count with the register they belong to):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or group
+     - Worst slack (ns)
+     - Endpoint
+   * - fetch, control-store word to the loop logic and next address
+     - +0.04
+     - ``u_seq/g_loop[2].u_count_gate.u_cell/GATE``
+   * - ``scan_out`` port (shift budget in func)
+     - +0.35
+     - ``scan_out[1]``
+   * - SX, result word into the result buffer
+     - +0.56
+     - ``u_stream_out/g_entry[4].word[30]``
+   * - RD, SRAM read and skid registers
+     - +0.57
+     - ``u_vmem.u_bank7/skid_valid_q``
+   * - IS, decode, address generators, arbitration
+     - +0.73
+     - ``u_vmem.u_bank7/write_n_q``
+   * - E1 and E2 slice stage registers
+     - +0.98
+     - ``u_array.g_slice[15].g_present.u_slice/stage[26]``
+   * - SX, write data at the macros
+     - +1.32
+     - ``u_vmem.u_bank1/data_q[24]``
+   * - E2, accumulate and saturate
+     - +1.92
+     - ``u_slice/u_mac/acc[19]`` of slice 7
+   * - E2, ACS loop into the metric store
+     - +2.41
+     - ``u_array.u_metrics/g_store[14].value[5]``
+   * - F2, control-store read register
+     - +2.52
+     - ``u_seq/u_cstore/read_data[3]``
+   * - X2, crossbar select into the operand registers
+     - +3.76
+     - ``u_array.u_xbar/g_slice[7].g_present.value[0]``
+   * - X1, bank words and coefficient broadcast
+     - +6.64
+     - ``u_array.u_xbar/g_bank[7].u_gate``
+
 The worst setup path is still the control-store word into the loop logic, now at +0.04 ns, and the result word into the result buffer follows. Global routing after placement found no overflow (met1 27.8%, met2 21.5%, met3 12.2%, met4 7.9% of the derated capacity), so no congestion markers were written and there is no congestion picture. The met3 resource is cut by 28% by the reserved-track obstructions and the rail vias, as planned.
 
 ``signoff run --early`` on this placement passed lock, constrained, sdc, exceptions and the tap rule. ``scripts/check_floorplan.py`` passed every item at first, but it took the reserved tracks from the placement rows, and the rows stop short of the macros. Two tracks in the reserved phase lie between the macro rows beyond the last rows (428.06 um, 0.64 um above the south macros, and 1913.18 um, 1.32 um below the north macros), and this floorplan left them without an obstruction::

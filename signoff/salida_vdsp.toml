@@ -48,3 +48,17 @@ name = "fourstate_no_reset"
 patch = "tests/faults/fourstate_no_reset.patch"
 command = "bash scripts/fourstate.sh"
 says = "dm_valid is unknown"
+
+[[fault]]
+name = "turned_macro"
+build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb openroad -no_init -exit tests/faults/turn_macro.tcl"
+command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/3_place.odb --config flow/config.mk"
+says = "FAIL macros"
+needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
+
+[[fault]]
+name = "cleared_reserved_track"
+build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb openroad -no_init -exit tests/faults/clear_reserved_track.tcl"
+command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/3_place.odb --config flow/config.mk"
+says = "FAIL reserved_tracks"
+needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
