@@ -37,4 +37,15 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - 95,413 / 104,011
      - 45%
 
-Records: ``trial1.rst`` and ``trial2.rst``.
+   * - T3
+     - 48a8bb4
+     - detailed placement (CI on a clean clone)
+     - +0.04
+     - 0.00
+     - +0.06
+     - not run
+     - not routed
+     - 95,413 / 104,011
+     - 44.5%
+
+Records: ``trial1.rst`` and ``trial2.rst``. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.

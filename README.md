@@ -26,7 +26,8 @@ Figures come from commit 13ce643 (run T2 in runs/, RTL of ccbf30b) unless a row 
 | Padding | one site each side of cells with six or more signal pins | 0 misses of 854 cells | check_floorplan, T2 |
 | Non-leaf clock nets | met3 and met4 only | not built yet | |
 | Clock skew, insertion delay | 0.7 ns, 3.5 ns | not built yet | |
-| Gated flops | at least 90% | every unit reports its share in the RTL; no netlist count yet | |
+| Gated flops | at least 90% | 99.1% (6,222 of 6,280) | scripts/gated_share.py on the T2 synthesized netlist |
+| Scan chains | eight, shift through every chain | 847/848 x 7 on core_clk, 309 on fe_clk; shift passes | scripts/scan_shift.sh on the T2 placed netlist |
 | Idle power | at most 15% of full load | not measured yet | |
 | Static IR drop | 3% per rail, 5 mW per SRAM | not measured yet | |
 
@@ -50,7 +51,7 @@ The test command, which CI runs on a clean checkout:
 
     bash .ci/run
 
-It runs `signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own check (`ci-flow`), `signoff run --early` on the placed database, `scripts/check_floorplan.py` on the detailed placement and `scripts/fourstate.sh`. Other targets: `make place`, `make bench`, `make fourstate`, `make signoff` (the whole sign-off; it needs the routed design, which is not built yet).
+It runs `signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own check (`ci-flow`), `signoff run --early` on the placed database, `scripts/check_floorplan.py` on the detailed placement and `scripts/fourstate.sh`. Other targets: `make place`, `make bench`, `make fourstate`, `make scan-shift`, `make gated-share`, `make signoff` (the whole sign-off; it needs the routed design, which is not built yet).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3, and the sky130A PDK with its SRAM macros in $PDK_ROOT.
 
