@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all ci function bench mutants early fourstate scan-shift gated-share cases signoff clean
+.PHONY: all ci function bench mutants early fourstate scan-shift gated-share check-clock cases signoff clean
 
 all: place
 
@@ -21,6 +21,10 @@ fourstate:
 
 scan-shift: place
 	bash scripts/scan_shift.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_scan_chains.txt
+
+check-clock:
+	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=slow CLOCK_ROUTED=0 openroad -no_init -exit -threads $(JOBS) scripts/check_clock_tree.tcl
+	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=fast CLOCK_ROUTED=0 openroad -no_init -exit -threads $(JOBS) scripts/check_clock_tree.tcl
 
 gated-share: synth
 	python3 scripts/gated_share.py $(FLOW_RESULTS)/1_2_yosys.v
