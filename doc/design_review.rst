@@ -61,7 +61,7 @@ The architecture plan was reviewed against the statement of work before design w
      - From the entry between ``u_bank1`` and ``u_bank2`` the ``u_coef`` clock pin was 4.05 mm away. At 0.48 ns/mm on met4 and 0.59 ns/mm on met3 with two gate levels the path was about 3.75 ns, and a stock tree about 4 to 4.5 ns, against 3.5 ns.
      - serious
      - A designed minimum-width trunk with a ``clkbuf_16`` about every millimetre, coarse gates at their units, fine gates driving registers, and the west macros mirrored. The specification derives 3.37 ns at the farthest sink.
-     - insertion and skew report of the clock-tree stage, planned (no clock tree yet)
+     - ``scripts/check_clock_tree.tcl`` after the tree; the stock tree of run C1 misses (8.91 ns, skew 4.37 ns), so this row is open
    * - R11
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious
@@ -76,7 +76,7 @@ The architecture plan was reviewed against the statement of work before design w
      - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
      - minor
      - Read-data registers within 100 um of the pins.
-     - capacitance check of sign-off (electrical), planned; the strip distance is not checked by a project script yet
+     - capacitance check of sign-off (electrical), planned. Open: run C1 found read-data registers 219 to 923 um from ``dout0``, and no fence holds them yet
    * - S1
      - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
      - serious
@@ -101,7 +101,7 @@ The architecture plan was reviewed against the statement of work before design w
      - Clock skew can let a read-data register capture after its macro's ``clk0`` edge, when ``dout0`` has started to change. The macro's timing model has no arc for that change, and the hold check cannot see it.
      - serious
      - Open. The rule (read-data register clock no later than its macro's ``clk0`` at every corner) is in the design specification, section Clock tree.
-     - project script after the clock tree, planned (no clock tree yet)
+     - ``scripts/check_clock_tree.tcl`` (read_clock item); the stock tree of run C1 misses by 0.51 ns
    * - S6
      - The plan put the conflict at a read eight slots after a write of the same bank and required nine for a dependent read. The read sampled on the write edge is the one seven slots later, and eight is enough.
      - serious

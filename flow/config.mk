@@ -64,6 +64,18 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # CLOCK TREE AND ROUTING
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+# A clkbuf_16 at the root and clock buffers only in the tree. The tree's default non-default
+# rule stops later repair (ODB-0445), so none is applied.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Antenna repair runs once, with a margin, in the hook after global routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Metal fill is left out, because its met3 shapes could land on the reserved tracks.
+export USE_FILL = 0

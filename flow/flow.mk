@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     VERILOG_FILES="$(VERILOG_FILES)" NUM_CORES=8
 
-FLOW_COMMON = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/session.tcl $(FLOW_ROOT)/constraints/salida_vdsp_func.sdc \
+FLOW_COMMON = $(FLOW_ROOT)/flow/session.tcl $(FLOW_ROOT)/constraints/salida_vdsp_func.sdc \
     $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB)
 SYNTH_INPUTS = $(VERILOG_FILES) $(FLOW_COMMON)
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_OUTLINE) $(FLOW_COMMON) \
@@ -27,10 +27,14 @@ GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(addprefix $(FLOW
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl place_repair.tcl)
 
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
+# Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
+LATE_STAGES = cts route final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( (sha256sum $(2); echo "$(FLOW_VARIANT) $(OUTLINE_CELL_AREA)"; openroad -version; yosys -V) | sha256sum | cut -c1-64); \
+	@hash=$$( (sha256sum $(2); \
+	    $(if $(filter $(1),$(LATE_STAGES)),cat $(FLOW_ROOT)/flow/config.mk,sed '/^# CLOCK TREE AND ROUTING/,$$d' $(FLOW_ROOT)/flow/config.mk); \
+	    echo "$(FLOW_VARIANT) $(OUTLINE_CELL_AREA)"; openroad -version; yosys -V) | sha256sum | cut -c1-64); \
 	if [ -f $(3) ] && [ -f $(FLOW_STAMPS)/$(1) ] && [ "$$(cat $(FLOW_STAMPS)/$(1))" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged, $(notdir $(3)) kept"; \
 	else \
@@ -38,7 +42,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts route final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -59,6 +63,19 @@ global-place: floorplan
 place: global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl post_cts.tcl)
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
+FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON)
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
+
+route: cts
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
 ci-flow: global-place
 	CI_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -threads 8 -exit $(FLOW_ROOT)/flow/ci_check.tcl
 
@@ -67,6 +84,12 @@ check-floorplan: place
 
 FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_SRAM_LEF)
 FLOW_PICTURE = klayout -zz -r $(FLOW_ROOT)/flow/layout_picture.py -rd lefs="$(FLOW_LEFS)" -rd source=$(FLOW_REPORTS)/3_place.def
+
+.PHONY: route-pictures
+route-pictures:
+	ROUTED_DB=$(FLOW_RESULTS)/5_1_grt.odb CONGESTION_PICTURE=$(FLOW_REPORTS)/5_1_grt_congestion.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads 8 -exit $(FLOW_ROOT)/flow/congestion_picture.tcl > $(FLOW_LOGS)/5_1_grt_congestion.log 2>&1
+	test -s $(FLOW_REPORTS)/5_1_grt_congestion.png
 
 .PHONY: place-pictures
 place-pictures: place

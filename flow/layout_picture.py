@@ -1,5 +1,7 @@
 # klayout -zz -r flow/layout_picture.py -rd source=X.def -rd lefs="TECH.lef CELLS.lef SRAM.lef" -rd png=X.png
 #   [-rd markers=congestion.rpt] [-rd tracks=1] [-rd width=1800 -rd height=1200]
+import re
+
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -30,10 +32,18 @@ top.flatten(True)
 # MARKERS
 # Global-route congestion markers go onto a layer of their own.
 if "markers" in globals():
-    database = pya.ReportDatabase("")
-    database.load(markers)
     target = layout.layer(pya.LayerInfo(200, 0, "CONGESTION"))
     count = 0
+    text = open(markers).read()
+    database = pya.ReportDatabase("")
+    # The router writes either a marker database or plain text with one bbox line per tile.
+    if text.lstrip().startswith("<"):
+        database.load(markers)
+    else:
+        pattern = r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)"
+        for match in re.finditer(pattern, text):
+            top.shapes(target).insert(pya.DBox(*[float(v) for v in match.groups()]))
+            count += 1
     for item in database.each_item():
         for value in item.each_value():
             if value.is_box():

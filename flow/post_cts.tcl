@@ -8,3 +8,14 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# SLACK AFTER REPAIR
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -format end
+    report_checks -corner $corner -path_delay min -format end
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min

@@ -48,4 +48,15 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - 95,413 / 104,011
      - 44.5%
 
-Records: ``trial1.rst`` and ``trial2.rst``. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
+   * - C1
+     - this record's commit
+     - clock tree and global route
+     - -5.36 (after the tree)
+     - -40.6
+     - -7.99
+     - 0 (with 0.2 cuts)
+     - not routed
+     - about 111,000 with diodes
+     - not read
+
+Records: ``trial1.rst``, ``trial2.rst`` and ``cts1.rst``. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.

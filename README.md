@@ -4,7 +4,7 @@ Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequ
 
 ![Placement of trial 2](runs/trial2_place.png)
 
-The design is **not signed off**. The trial netlist is placed at full size and meets timing at the placed stage; the clock tree, routing and the sign-off run have not been done yet.
+The design is **not signed off**. The trial netlist is placed at full size and meets timing at the placed stage. A first stock clock tree misses the insertion and skew targets by far (run C1), so routing and the sign-off run have not been done yet.
 
 ## Targets and results
 
@@ -24,8 +24,9 @@ Figures come from commit 13ce643 (run T2 in runs/, RTL of ccbf30b) unless a row 
 | Operation latency | 9 cycles or fewer | 9 | bench run workload |
 | Reserved met3 tracks | no block shape | obstructions on every reserved track; routed shapes not yet checked | check_floorplan |
 | Padding | one site each side of cells with six or more signal pins | 0 misses of 854 cells | check_floorplan, T2 |
-| Non-leaf clock nets | met3 and met4 only | not built yet | |
-| Clock skew, insertion delay | 0.7 ns, 3.5 ns | not built yet | |
+| Non-leaf clock nets | met3 and met4 only | not routed yet | |
+| Clock skew, insertion delay | 0.7 ns, 3.5 ns | 4.37 ns, 8.91 ns with the stock tree (missed) | run C1, scripts/check_clock_tree.tcl |
+| Read-data register clock | no later than its macro's clk0 | up to 0.51 ns later (missed) | run C1 |
 | Gated flops | at least 90% | 99.1% (6,222 of 6,280) | scripts/gated_share.py on the T2 synthesized netlist |
 | Scan chains | eight, shift through every chain | 847/848 x 7 on core_clk, 309 on fe_clk; shift passes | scripts/scan_shift.sh on the T2 placed netlist |
 | Idle power | at most 15% of full load | not measured yet | |
@@ -40,8 +41,10 @@ Closed:
 - The constraints for both modes, the floorplan, grid, scan and placement flow, and the placed design within the placed timing target.
 
 Open:
-- Clock tree, routing, GDS and every sign-off check that needs them (listed in signoff/pending).
-- The read-data register clock rule of the second review (each read-data register clocked no later than its macro), to be checked after the tree.
+- The designed clock trunk: the stock tree gives 8.91 ns of insertion delay and 4.37 ns of skew, because each unit's single coarse gate spans the die (runs/cts1.rst).
+- Fences for the macro register strips: read-data registers lie up to 923 um from their macro (R13).
+- Detailed routing, GDS and every sign-off check that needs them (listed in signoff/pending).
+- The read-data register clock rule of the second review (each read-data register clocked no later than its macro): missed by 0.51 ns on the stock tree.
 - The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices (eight would give 2000 complex MACs per 1000 cycles).
 - Two mutant survivors that no legal port sequence can show are listed in doc/verification.rst with their reasons.
 
