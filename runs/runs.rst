@@ -49,7 +49,7 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - 44.5%
 
    * - C1
-     - this record's commit
+     - 383368a
      - clock tree and global route
      - -5.36 (after the tree)
      - -40.6

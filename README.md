@@ -8,7 +8,7 @@ The design is **not signed off**. The trial netlist is placed at full size and m
 
 ## Targets and results
 
-Figures come from commit 13ce643 (run T2 in runs/, RTL of ccbf30b) unless a row says otherwise. Placed timing uses placement parasitics and ideal clocks, and every figure through an SRAM rests on its typical-only model, so these are estimates.
+Figures come from commit 13ce643 (run T2 in runs/, RTL of ccbf30b) unless a row says otherwise. Run C1 is the stock clock tree of commit 383368a on the T2 placement. The README describes commit 383368a and later. Placed timing uses placement parasitics and ideal clocks, and every figure through an SRAM rests on its typical-only model, so these are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
