@@ -51,28 +51,7 @@ python3 scripts/scan_trace.py "$netlist" "${report_args[@]}" --plusargs "$work/p
 [ -f "$work/plusargs.txt" ] || fail "no chain lengths for the simulation"
 
 # SRAM MODEL
-# Icarus rejects the shipped model, which uses mem in an always block above its declaration. The copy in
-# the work folder moves the declaration up, gives the file a timescale and turns off the access messages.
-python3 - "$sram" "$work/sram_model.v" <<'EOF'
-import re
-import sys
-
-source, target = sys.argv[1:]
-text = open(source).read()
-declaration = re.compile(r"^[ \t]*reg \[DATA_WIDTH-1:0\][ \t]+mem \[0:RAM_DEPTH-1\];[ \t]*\n", re.M)
-found = declaration.findall(text)
-if len(found) != 1:
-    sys.exit(f"SCAN FAIL: {len(found)} declarations of mem in {source}")
-text = declaration.sub("", text)
-first_always = text.find("  always @(posedge clk0)")
-if first_always < 0:
-    sys.exit(f"SCAN FAIL: no port 0 always block in {source}")
-text = text[:first_always] + found[0] + "\n" + text[first_always:]
-text, changed = re.subn(r"parameter VERBOSE = 1\b", "parameter VERBOSE = 0", text)
-if changed != 1:
-    sys.exit(f"SCAN FAIL: no VERBOSE parameter in {source}")
-open(target, "w").write("`timescale 1ns / 1ps\n" + text)
-EOF
+python3 scripts/icarus_sram_model.py "$sram" "$work/sram_model.v" SCAN
 
 # COMPILE AND RUN
 start=$SECONDS
