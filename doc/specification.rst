@@ -159,22 +159,23 @@ The minimum low time of either pin is set by the slower clock. The far copy asse
 Clock gating and idle
 ---------------------
 
-Clock gating has two levels, all through ``vdsp_clock_gate`` with ``scan_en`` on its test enable. A coarse gate is placed at each unit and is enabled by that unit's pending work. It closes only after the unit's last operation has left it.
+Clock gating has two levels, all through ``vdsp_clock_gate`` with ``scan_en`` on its test enable. A coarse gate is placed at its unit and is enabled by that unit's pending work. It closes only after the unit's last operation has left it. A unit that spans the band gets one coarse gate for each region, so that no gate drives a branch longer than its region: each macro wrapper has its own gate in its strip, and each slice has its own gate.
 
-====================  ==================================================================
-Unit                  Coarse gate open while
-====================  ==================================================================
-sequencer             not halted, or a START or configuration word is waiting
-vector memory         an operation is in IS to WB, a sample write is pending, or a skid register is full
-coefficient memory    a ``MAC`` or ``CMAC`` is in IS to X2, or a coefficient word is waiting
-crossbar              an operation is in X1 or X2
-slices                an operation is in E1 or E2, or a datapath register is written
-path metrics          an ``ACS`` operation is in E2
-stream input          the FIFO is not empty, or a packet is being parsed
-stream output         the result FIFO is not empty, a word is pushed, or ``dm_valid`` is high
-====================  ==================================================================
+======================  ==================================================================
+Coarse gate             Open while
+======================  ==================================================================
+sequencer               not halted, or a START or configuration word is waiting
+control store wrapper   as the sequencer
+vector bank wrapper     an access to that bank is pending, its pin registers are active, or its read word or skid register is full (one gate for each bank)
+coefficient memory      a ``MAC`` or ``CMAC`` is in IS to X2, or a coefficient word is waiting (the unit and its wrapper)
+crossbar                an operation is in X1 or X2, or a pattern register is written
+slice                   an operation is in E1 or E2 (one gate for each slice)
+path metrics            an ``ACS`` operation is in E2
+stream input            the FIFO is not empty, or a packet is being parsed
+stream output           the result FIFO is not empty, a word is pushed, or ``dm_valid`` is high
+======================  ==================================================================
 
-Fine gates from register enables, the pipeline advance included, sit below the coarse gates and drive their registers directly. The stream pin registers, the pointer and reset synchronizers and the ``fe_valid`` wake-up run on ungated clocks. SX has no registers. Its result goes straight into the write-data registers of the vector memory.
+Fine gates from register enables, the pipeline advance included, sit below the coarse gates and drive their registers directly. Three groups of fine gates take the ungated clock instead, because their registers lie far from any coarse gate of their unit and each gate's enable implies the unit's: the crossbar's X2 operand registers (one gate for each slice, at the slice), the vector memory's sample register, and the ``SHIFT`` and ``POLY`` registers. The stream pin registers, the pointer and reset synchronizers and the ``fe_valid`` wake-up run on ungated clocks. SX has no registers. Its result goes straight into the write-data registers of the vector memory.
 
 Idle means no samples arriving and the sequencer halted, with nothing in flight and the result FIFO empty. All coarse gates are then closed, and only the trunk, the gate cells and the ungated registers toggle. Standard-cell power at idle must stay at or below 15% of that of the sustained workload, and at least 90% of the flops must sit behind a gate.
 

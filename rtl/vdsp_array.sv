@@ -49,21 +49,15 @@ module vdsp_array
   );
 
   // SLICE ARRAY CLOCK
+  // The slices' coarse gates open while an operation is in E1 or E2.
+  // SHIFT and POLY lie outside the slices, behind gates on the ungated clock.
   logic shift_write;
   logic poly_write;
   logic array_enable;
-  logic array_clk;
 
   assign shift_write = cfg_write && cfg_index == REG_SHIFT;
   assign poly_write = cfg_write && cfg_index == REG_POLY;
-  assign array_enable = ctl_e1.valid | ctl_e2.valid | shift_write | poly_write;
-
-  vdsp_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (array_enable),
-    .scan_en   (scan_en),
-    .gated_clk (array_clk)
-  );
+  assign array_enable = ctl_e1.valid | ctl_e2.valid;
 
   // SHIFT AND POLY
   logic       shift_clk;
@@ -73,14 +67,14 @@ module vdsp_array
   logic [6:0] generator1;
 
   vdsp_clock_gate u_shift_gate (
-    .clk       (array_clk),
+    .clk       (clk),
     .enable    (shift_write),
     .scan_en   (scan_en),
     .gated_clk (shift_clk)
   );
 
   vdsp_clock_gate u_poly_gate (
-    .clk       (array_clk),
+    .clk       (clk),
     .enable    (poly_write),
     .scan_en   (scan_en),
     .gated_clk (poly_clk)
@@ -161,10 +155,20 @@ module vdsp_array
         assign partner_signs = '0;
       end
 
+      // Each slice has its coarse gate at the slice, opened by the array's pending work.
+      logic slice_clk;
+
+      vdsp_clock_gate u_slice_gate (
+        .clk       (clk),
+        .enable    (array_enable),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+      );
+
       vdsp_slice #(
         .INDEX (slot)
       ) u_slice (
-        .clk            (array_clk),
+        .clk            (slice_clk),
         .scan_en        (scan_en),
         .advance        (advance),
         .ctl_e1         (ctl_e1),

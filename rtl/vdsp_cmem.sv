@@ -108,9 +108,10 @@ module vdsp_cmem (
   assign sram_address = coef_write ? coef_address : read_address;
 
   vdsp_sram u_coef (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (unit_enable),
     .read       (read_next),
     .write      (coef_write),
     .address    (sram_address),

@@ -78,6 +78,7 @@ module vdsp_seq (
 
   // SHARED STATE
   logic        unit_clk;
+  logic        unit_enable;
   seq_state_t  state_q;
   cfg_state_t  cfg_state_q;
   logic        hold_q;
@@ -483,9 +484,10 @@ module vdsp_seq (
   assign cstore_address = fetch_select ? next_pc : other_address;
 
   vdsp_sram u_cstore (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (unit_enable),
     .read       (cstore_read),
     .write      (code_write),
     .address    (cstore_address),
@@ -776,8 +778,6 @@ module vdsp_seq (
   end
 
   // COARSE GATE
-  logic unit_enable;
-
   assign unit_enable = (state_q != SEQ_HALTED) | start_valid | config_valid | (cfg_state_q != CFG_IDLE)
                      | hold_q | sample_ready | bad_packet | cstore_busy;
 

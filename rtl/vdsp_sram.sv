@@ -1,8 +1,9 @@
 // One 512x32 SRAM macro with its pin registers and read-data registers.
 module vdsp_sram (
-  input  logic        clk,         // unit clock, also the macro clock
+  input  logic        clk,         // ungated clock
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        enable,      // the unit's pending work, which opens the macro's coarse gate
   input  logic        read,        // read at address in the next cycle
   input  logic        write,       // write at address in the next cycle
   input  logic [8:0]  address,
@@ -17,6 +18,18 @@ module vdsp_sram (
   output logic        busy
 );
 
+  // COARSE GATE
+  // Each macro has a coarse gate of its own, placed at the macro, so that
+  // every register and the clock pin below it lie within one strip.
+  logic macro_clk;
+
+  vdsp_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   // PIN REGISTERS
   logic        address_clk;
   logic        data_clk;
@@ -27,7 +40,7 @@ module vdsp_sram (
   logic        alt_q;
 
   vdsp_clock_gate u_address_gate (
-    .clk       (clk),
+    .clk       (macro_clk),
     .enable    (read | write),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
@@ -38,7 +51,7 @@ module vdsp_sram (
   end
 
   vdsp_clock_gate u_data_gate (
-    .clk       (clk),
+    .clk       (macro_clk),
     .enable    (data_load),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
@@ -48,7 +61,7 @@ module vdsp_sram (
     data_q <= write_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_n_q <= 1'b1;
       write_n_q  <= 1'b1;
@@ -71,7 +84,7 @@ module vdsp_sram (
   assign macro_din = alt_q ? alt_data : data_q;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (macro_select_n),
     .web0   (write_n_q),
     .wmask0 (4'b1111),
@@ -101,7 +114,7 @@ module vdsp_sram (
   assign take_word = advance & (read_q | skid_valid_q);
   assign park_word = !advance & read_q & !skid_valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q       <= 1'b0;
       skid_valid_q <= 1'b0;
@@ -111,13 +124,13 @@ module vdsp_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge macro_clk) begin
     if (park_word) begin
       skid_q <= macro_dout;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge macro_clk) begin
     if (take_word) begin
       read_data <= skid_valid_q ? skid_q : macro_dout;
     end

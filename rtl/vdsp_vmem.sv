@@ -17,19 +17,11 @@ module vdsp_vmem (
   output logic [255:0] read_data
 );
 
-  // COARSE GATE
-  logic       unit_clk;
-  logic       unit_enable;
+  // COARSE GATES
+  // Each bank's coarse gate sits in its wrapper at the macro, opened by
+  // that bank's own access or pending read word.
   logic [7:0] bank_busy;
-
-  assign unit_enable = (|read_banks) | (|write_banks) | (|data_load) | sample_write | (|bank_busy);
-
-  vdsp_clock_gate u_unit_gate (
-    .clk       (clk),
-    .enable    (unit_enable),
-    .scan_en   (scan_en),
-    .gated_clk (unit_clk)
-  );
+  logic [7:0] bank_enable;
 
   // SAMPLE WORD
   // A sample may land in a held cycle while a bank's write-data register
@@ -39,7 +31,7 @@ module vdsp_vmem (
   logic [31:0] sample_q;
 
   vdsp_clock_gate u_sample_gate (
-    .clk       (unit_clk),
+    .clk       (clk),
     .enable    (sample_write),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
@@ -58,6 +50,7 @@ module vdsp_vmem (
     for (int b = 0; b < 8; b++) begin
       sample_select[b] = sample_write & (sample_bank == 3'(b));
       bank_write[b] = write_banks[b] | sample_select[b];
+      bank_enable[b] = read_banks[b] | bank_write[b] | data_load[b] | bank_busy[b];
       if (write_banks[b]) begin
         bank_address[b] = write_address;
       end else if (sample_select[b]) begin
@@ -70,9 +63,10 @@ module vdsp_vmem (
 
   // BANKS
   vdsp_sram u_bank0 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[0]),
     .read       (read_banks[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -90,9 +84,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank1 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[1]),
     .read       (read_banks[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -110,9 +105,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank2 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[2]),
     .read       (read_banks[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -130,9 +126,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank3 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[3]),
     .read       (read_banks[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
@@ -150,9 +147,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank4 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[4]),
     .read       (read_banks[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
@@ -170,9 +168,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank5 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[5]),
     .read       (read_banks[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
@@ -190,9 +189,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank6 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[6]),
     .read       (read_banks[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
@@ -210,9 +210,10 @@ module vdsp_vmem (
   );
 
   vdsp_sram u_bank7 (
-    .clk        (unit_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .enable     (bank_enable[7]),
     .read       (read_banks[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),

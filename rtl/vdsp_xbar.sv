@@ -107,8 +107,10 @@ module vdsp_xbar
       logic        slice_clk;
       logic [15:0] value;
 
+      // The operand register sits at its slice, so its gate takes the
+      // ungated clock; x2_load implies the crossbar's coarse enable.
       vdsp_clock_gate u_gate (
-        .clk       (xbar_clk),
+        .clk       (clk),
         .enable    (x2_load),
         .scan_en   (scan_en),
         .gated_clk (slice_clk)
