@@ -58,15 +58,20 @@ set_output_delay {*}$outside -max 5.3 [get_ports {dm_data[*] dm_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dm_data[*] dm_valid}]
 
 # SCAN PORTS
-# The chains also load functional nets, so the scan ports keep the shift budget here.
-set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock fe_clk -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay -clock fe_clk -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock fe_clk -max 10.0 [get_ports {scan_out[7]}]
-set_output_delay -clock fe_clk -min 0.0 [get_ports {scan_out[7]}]
+# The chains also load functional nets, so the scan ports keep the shift budget here,
+# counted from the mean register clock like the demapper port.
+set core_outside [at_mean_arrival core_clk]
+set fe_outside [at_mean_arrival fe_clk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 10.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_input_delay {*}$fe_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fe_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core_outside -max 10.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_output_delay {*}$fe_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fe_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # A zero input delay gives the reset pins an arrival, without which the inputs of the

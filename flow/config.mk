@@ -56,12 +56,16 @@ export PLACE_DENSITY = 0.40
 # Left to itself buffer_ports picks a delay cell.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+# Macro strip fences, before the repair after global placement.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # CLOCK TREE AND ROUTING
+# The stock metrics reports cost minutes a stage at this size; the project's own reports replace them.
+export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 # A clkbuf_16 at the root and clock buffers only in the tree. The tree's default non-default

@@ -17,6 +17,8 @@ OUTLINE_CELL_AREA ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     VERILOG_FILES="$(VERILOG_FILES)" NUM_CORES=8
+# Detailed routing is most of the run; it gets twelve threads, fixed so that runs repeat.
+ORFS_ROUTE = $(subst NUM_CORES=8,NUM_CORES=12,$(ORFS))
 
 FLOW_COMMON = $(FLOW_ROOT)/flow/session.tcl $(FLOW_ROOT)/constraints/salida_vdsp_func.sdc \
     $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB)
@@ -24,12 +26,12 @@ SYNTH_INPUTS = $(VERILOG_FILES) $(FLOW_COMMON)
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_OUTLINE) $(FLOW_COMMON) \
     $(addprefix $(FLOW_ROOT)/flow/,footprint.tcl macros.tcl tapcell.tcl pdn.tcl scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl scan_stitch.tcl)
-PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl place_repair.tcl)
+PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl fences.tcl place_repair.tcl)
 
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
 # Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
-LATE_STAGES = cts route final
+LATE_STAGES = cts grt route final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (sha256sum $(2); \
@@ -42,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts route final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -63,15 +65,19 @@ global-place: floorplan
 place: global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl post_cts.tcl)
-ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
+GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
 FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON)
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
 
-route: cts
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+grt: cts
+	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -6,6 +6,24 @@ source [file join [file dirname [info script]] padding.tcl]
 # coarse gate lands among the fine gates of its unit and every branch below a gate stays short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS OUT OF THE TREE
+# Each clk0 must be clocked after its read-data and skid registers. The pins leave their
+# nets here, so that the builder balances the registers alone, and post_cts.tcl feeds each
+# clk0 from its registers' branch through a delay cell.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    set iterm [$inst findITerm clk0]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 933 "[$inst getName]/clk0 is not connected."
+    }
+    lappend ::macro_clock_pins [list [$inst getName] [$net getName]]
+    $iterm disconnect
+}
+utl::info FLW 934 "[llength $::macro_clock_pins] macro clock pins taken off their nets for the tree."
+
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -39,23 +57,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     utl::info FLW 932 "Clock gate pass $pass: [llength $gates] gates, $moved moved by more than 10 um."
 }
+
+# FINE GATES BESIDE THEIR COARSE GATE
+# A fine gate below a coarse gate then sits beside it, so that the coarse gate drives a short
+# net and each path from the trunk to a register crosses one branch of the builder's, not two.
+set grouped 0
+foreach gate $gates {
+    set parent [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$parent eq "NULL"} continue
+    set parent_inst [$parent getInst]
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$parent_inst getMaster] getName]]} continue
+    $gate setLocation {*}[$parent_inst getLocation]
+    incr grouped
+}
+utl::info FLW 940 "$grouped fine gates moved beside their coarse gate."
 detailed_placement
 check_placement
-
-# CLOCK ROOT
-# The core_clk pin sits at the top of the 20 um channel between u_bank1 and u_bank2, which
-# holds no cells. A clkbuf_16 at the channel's lower mouth drives the tree, so that the
-# port's driver sees only the channel wire.
-set pin_box [[$block findBTerm core_clk] getBBox]
-set sram [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-set root_x [expr {double([$pin_box xCenter]) / $dbu}]
-set root_y [expr {double([[$block getCoreArea] yMax] - [$sram getHeight]) / $dbu - 10.0}]
-insert_buffer -net core_clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $root_x $root_y] \
-    -buffer_name clock_root -net_name core_clk_root
-set loads [[[$block findBTerm core_clk] getNet] getITerms]
-if {[llength $loads] != 1} {
-    utl::error FLW 931 "core_clk port still drives [llength $loads] pins after the root buffer."
-}
-set root [[lindex $loads 0] getInst]
-utl::info FLW 930 "core_clk root [$root getName] ([[$root getMaster] getName]) at\
-    [lmap v [$root getLocation] {expr {double($v) / $dbu}}] um."

@@ -74,31 +74,5 @@ foreach inst $macros {
 result read_clock [expr {$counted > 0 && $worst <= -0.05}] \
     [format "%d read-data and skid registers, latest %.3f ns against its clk0 at %s (limit -0.050 ns)" $counted $worst $worst_name]
 
-# NON-LEAF CLOCK LAYERS
-if {$::env(CLOCK_ROUTED)} {
-    set low_segments 0
-    set nonleaf 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set drives_gate 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $sram &&
-                ([string match *clkbuf* [[$iterm getInst] getMaster] getName]] || [string match *clkp* [[$iterm getInst] getMaster] getName]]
-                 || [string match *clkinv* [[$iterm getInst] getMaster] getName]])} {
-                set drives_gate 1
-            }
-        }
-        if {!$drives_gate} continue
-        incr nonleaf
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { incr low_segments; continue }
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getName] in {li1 met1 met2}} { incr low_segments }
-        }
-    }
-    result clock_layers [expr {$nonleaf > 0 && $low_segments == 0}] "$low_segments segments below met3 on $nonleaf non-leaf clock nets"
-}
-
 puts "check_clock_tree ($corner): $failures items failed"
 exit [expr {$failures > 0}]

@@ -25,6 +25,8 @@ CHAINS = 8
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["fe_clk"]
 RESERVED_OFFSET_UM = 1.02
 RESET_PORTS = ("core_rst_n", "fe_rst_n")
+READ_REGISTER = re.compile(r"^(.*)[./](read_data|skid_q)\\?\[(\d+)\\?\]\$_")
+READ_DISTANCE_UM = 100.0
 
 
 class Report:
@@ -182,9 +184,44 @@ def met3_shapes(block, tech, report):
                             shapes.append((f"via of {net.getName()}", odb.Rect(x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())))
                 elif box.getTechLayer().getName() == "met3":
                     shapes.append((f"wire of {net.getName()}", odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-        if net.getWire() is not None:
-            return None
+        wire = net.getWire()
+        if wire is not None:
+            shapes += routed_met3_shapes(net, wire, tech)
+    for fill in block.getFills():
+        if fill.getTechLayer().getName() == "met3":
+            box = odb.Rect()
+            fill.getRect(box)
+            shapes.append(("fill", box))
     return shapes
+
+
+def wire_shapes(wire):
+    """Every wire segment and via of a routed net, as (layer names, is_via, rect)."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                for part in (via.getBoxes() if via is not None else []):
+                    layer = part.getTechLayer()
+                    if layer is None:
+                        continue
+                    x, y = shape.point.x(), shape.point.y()
+                    found.append((layer.getName(), True, odb.Rect(x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())))
+            else:
+                found.append((box.getTechLayer().getName(), False, odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return found
+
+
+def routed_met3_shapes(net, wire, tech):
+    """The met3 wires and via enclosures of one routed net."""
+    return [(f"{'via' if is_via else 'wire'} of {net.getName()}", rect)
+            for layer, is_via, rect in wire_shapes(wire) if layer == "met3"]
 
 
 def check_reserved(block, tech, report, roles, dbu):
@@ -194,8 +231,8 @@ def check_reserved(block, tech, report, roles, dbu):
     tracks = reserved_tracks(block, tech, roles, dbu)
     grid = set(block.findTrackGrid(met3).getGridY())
     shapes = met3_shapes(block, tech, report)
-    if not tracks or shapes is None:
-        report.item("reserved_tracks", False, "no band rows found" if not tracks else "signal wires exist and are not read here")
+    if not tracks:
+        report.item("reserved_tracks", False, "no band rows found")
         return tracks
     misses = [f"track {y / dbu:.3f} um is off the met3 grid" for y in tracks if y not in grid]
     covered, intruders = set(), collections.Counter()
@@ -252,6 +289,40 @@ def check_pins(block, tech, report, roles, tracks, dbu):
 
 def signal_pins(master):
     return sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
+
+
+def check_read_registers(block, report, roles, dbu):
+    """Each read-data and skid register lies within READ_DISTANCE_UM of its dout0 pin."""
+    registers = {}
+    for inst in block.getInsts():
+        match = READ_REGISTER.match(inst.getName())
+        if match:
+            registers[(match.group(1), int(match.group(3)))] = registers.get((match.group(1), int(match.group(3))), []) + [inst]
+    worst, worst_name, counted, misses, unused = 0.0, "", 0, 0, 0
+    for role, macro in sorted(roles.items()):
+        prefix = macro.getName().rsplit("u_macro", 1)[0].rstrip("./")
+        for bit in range(32):
+            pin = macro.findITerm(f"dout0[{bit}]")
+            found, pin_x, pin_y = pin.getAvgXY() if pin is not None else (False, 0, 0)
+            loads = registers.get((prefix, bit), [])
+            net = pin.getNet() if pin is not None else None
+            if not loads and (net is None or all(iterm.getInst().getName() == macro.getName() for iterm in net.getITerms())):
+                unused += 1
+                continue
+            if not found or len(loads) != 2:
+                misses += 1
+                continue
+            for inst in loads:
+                box = inst.getBBox()
+                center_x, center_y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+                distance = (abs(center_x - pin_x) + abs(center_y - pin_y)) / dbu
+                counted += 1
+                if distance > worst:
+                    worst, worst_name = distance, inst.getName()
+    passed = misses == 0 and counted == 2 * (10 * 32 - unused) and counted > 0 and worst <= READ_DISTANCE_UM
+    report.item("read_registers", passed,
+                f"{counted} read-data and skid registers, farthest {worst:.1f} um from its dout0 pin at {worst_name}"
+                f" (limit {READ_DISTANCE_UM:.0f} um), {unused} dout0 pins unloaded" + (f"; {misses} pins without both registers" if misses else ""))
 
 
 def check_padding(block, report, db, dbu):
@@ -402,10 +473,7 @@ def check_layers(block, report, settings, dbu):
                 if not box.isVia():
                     supply_layers.add(box.getTechLayer().getName())
         if not supply and net.getWire() is not None:
-            decoder_layers = {shape.getTechLayer().getName() for shape in odb.getWireShapes(net.getWire())} if hasattr(odb, "getWireShapes") else None
-            if decoder_layers is None:
-                misses.append("signal wires exist and are not read here")
-                break
+            decoder_layers = {layer for layer, is_via, rect in wire_shapes(net.getWire()) if not is_via}
             if decoder_layers - set(SIGNAL_LAYERS):
                 misses.append(f"{net.getName()} routed on {sorted(decoder_layers - set(SIGNAL_LAYERS))}")
     for bterm in block.getBTerms():
@@ -424,10 +492,35 @@ def check_layers(block, report, settings, dbu):
                 "signals met1-met4 (settings and pins), met5 carries only the grid, supply pins on met5 west and east")
 
 
+def check_clock_layers(block, report, dbu):
+    """No wire of a clock net that drives a clock buffer or gate lies below met3."""
+    nonleaf, low, low_length, example = 0, 0, 0, ""
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        loads = [iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isInputSignal()]
+        if not any(BUFFERS.match(name) or CLOCK_GATES.match(name) for name in loads):
+            continue
+        nonleaf += 1
+        wire = net.getWire()
+        if wire is None:
+            low += 1
+            example = example or f"{net.getName()} has no wires"
+            continue
+        for layer, is_via, rect in wire_shapes(wire):
+            if not is_via and layer in ("li1", "met1", "met2"):
+                low += 1
+                low_length += max(rect.dx(), rect.dy())
+                example = example or f"{net.getName()} on {layer}"
+    report.item("clock_layers", nonleaf > 0 and low == 0,
+                f"{low} segments ({low_length / dbu:.1f} um) below met3 on {nonleaf} non-leaf clock nets" + (f", first: {example}" if example else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("--config", required=True, help="flow/config.mk, for the flow's settings")
+    parser.add_argument("--routed", action="store_true", help="also check the clock layers of a routed database")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -448,12 +541,15 @@ def main():
         check_keepouts(block, report, roles)
         tracks = check_reserved(block, tech, report, roles, dbu)
         check_pins(block, tech, report, roles, tracks, dbu)
+        check_read_registers(block, report, roles, dbu)
     else:
-        for item in ("keepouts", "reserved_tracks", "pins"):
+        for item in ("keepouts", "reserved_tracks", "pins", "read_registers"):
             report.item(item, False, "not checked without the ten macros")
     check_padding(block, report, db, dbu)
     check_scan(block, report)
     check_layers(block, report, settings, dbu)
+    if args.routed:
+        check_clock_layers(block, report, dbu)
     print(f"check_floorplan: {report.misses} items failed")
     sys.exit(1 if report.misses else 0)
 

@@ -7,8 +7,14 @@ synth = "build/flow/results/sky130hd/salida_vdsp/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/salida_vdsp/base/6_final.odb"
 gds = "build/flow/results/sky130hd/salida_vdsp/base/6_final.gds"
 
+# The flow's copy of the LEF gives each input pin an antenna gate area, which the kit's lacks.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/*"]
+reason = "the SRAM's Liberty allows 0.04 ns of input transition, which no cell meets; its pins are held to the SDC's 0.75 ns"
 
 [[mode]]
 name = "func"
@@ -42,6 +48,8 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [power]
 workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
 
 [[fault]]
 name = "fourstate_no_reset"

@@ -1,0 +1,37 @@
+# SCAN INPUT DELAY
+# The shift budget lets scan_en, test_mode and scan_in change right at the clock pin, and the
+# registers see the clock several nanoseconds later. Each such input gets a chain of delay
+# cells right behind its port buffer, long enough for hold at the fast corner with the flow's
+# hold margin; repair_timing would otherwise add a delay cell in front of every register.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
+foreach port_name {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {
+    set port [get_ports $port_name]
+    set added 0
+    while {1} {
+        set paths [find_timing_paths -from $port -path_delay min -corner fast]
+        if {[llength $paths] == 0} {
+            utl::error FLW 950 "No hold path from $port_name."
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {$slack >= $hold_target || $added >= 16} break
+        # The port buffer drives the net that gets the next delay cell.
+        set port_net [[$block findBTerm $port_name] getNet]
+        set port_buffer ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+        }
+        set net [[$port_buffer findITerm X] getNet]
+        lassign [$port_buffer getLocation] x y
+        set name "scan_delay_[string map {[ _ ] {}} $port_name]_$added"
+        insert_buffer -net [$net getName] -buffer_cell $delay_cell \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_in
+        estimate_parasitics -placement
+        incr added
+    }
+    utl::info FLW 951 [format "%s: %d x %s, fast-corner hold slack %.3f ns." $port_name $added $delay_cell $slack]
+}
+detailed_placement
