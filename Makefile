@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all ci function bench mutants early fourstate scan-shift gated-share check-clock cases signoff clean
+.PHONY: all ci function bench mutants early fourstate scan-shift gated-share check-clock idle-power cases signoff clean
 
 all: place
 
@@ -25,6 +25,9 @@ scan-shift: place
 check-clock:
 	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=slow CLOCK_ROUTED=0 openroad -no_init -exit -threads $(JOBS) scripts/check_clock_tree.tcl
 	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=fast CLOCK_ROUTED=0 openroad -no_init -exit -threads $(JOBS) scripts/check_clock_tree.tcl
+
+idle-power: final
+	bash scripts/idle_power.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 gated-share: synth
 	python3 scripts/gated_share.py $(FLOW_RESULTS)/1_2_yosys.v

@@ -61,12 +61,12 @@ The architecture plan was reviewed against the statement of work before design w
      - From the entry between ``u_bank1`` and ``u_bank2`` the ``u_coef`` clock pin was 4.05 mm away. At 0.48 ns/mm on met4 and 0.59 ns/mm on met3 with two gate levels the path was about 3.75 ns, and a stock tree about 4 to 4.5 ns, against 3.5 ns.
      - serious
      - A designed minimum-width trunk with a ``clkbuf_16`` about every millimetre, coarse gates at their units, fine gates driving registers, and the west macros mirrored. The specification derives 3.37 ns at the farthest sink.
-     - ``scripts/check_clock_tree.tcl`` after the tree; the stock tree of run C1 misses (8.91 ns, skew 4.37 ns), so this row is open
+     - ``scripts/check_clock_tree.tcl`` after the tree. Open: the stock tree of run C1 missed (8.91 ns, skew 4.37 ns), and run P1, with coarse gates split by region and the entry buffer, still misses (8.04 ns, skew 2.34 ns). The trunk alone takes 2.9 ns, and the builder adds a subtree below each gate level (runs/pass1.rst)
    * - R11
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious
      - The array and crossbar span at least 1.2 mm of the band at a low density, and the floorplan counts one clean met3 track per row.
-     - global route after placement, run T2 (no overflow, met3 at 12% of its derated capacity); global route after the clock tree planned
+     - global route after placement, run T2 (no overflow, met3 at 12% of its derated capacity); after the tree, run P1 routes with no overflow only with a 0.05 capacity cut (met3 at 11.5%), because the fenced strips at the east macros overflowed with 0.2
    * - R12
      - ``u_cstore`` in R0 and ``u_coef`` in MX put ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` on the core's west boundary, reachable only through the 10 um ring.
      - minor
@@ -76,7 +76,7 @@ The architecture plan was reviewed against the statement of work before design w
      - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
      - minor
      - Read-data registers within 100 um of the pins.
-     - capacitance check of sign-off (electrical), planned. Open: run C1 found read-data registers 219 to 923 um from ``dout0``, and no fence holds them yet
+     - ``scripts/check_floorplan.py`` (read_registers): run P1 places every read-data and skid register within 47.8 um of its pin, in a fenced strip. Sign-off's capacitance check (electrical) is not run yet
    * - S1
      - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
      - serious
@@ -116,6 +116,6 @@ Open weaknesses
 These were found by reasoning and by unit benches after the reviews, and stay listed until a run or a change closes them.
 
 - An own-domain reset clears that side's FIFO pointer at once, while the other side's copy of the reset arrives two synchronizer stages later. The other side's pointer synchronizer can then pass a torn pointer for up to a cycle, and it is safe only because that synchronizer sees the raw reset no later than the cleared pointer. The bench run ``resets`` sweeps the reset over the clock phases with zero-delay synchronizers, so it does not show a metastable resolution. The stream input and its synchronizers must be placed together at the west edge.
-- The control-store word read after the falling edge feeds the LOOP and JUMP decode and the next fetch address in half a cycle. It is the worst setup path at placement (+0.04 ns in run T2) and rests on the SRAM's typical-only model.
+- The control-store word read after the falling edge feeds the LOOP and JUMP decode and the next fetch address in half a cycle. It is the worst setup path at placement (+0.04 ns in run T2) and after the tree of run P1 (-1.48 ns), where the control store is clocked about 2 ns after the sequencer's registers. It rests on the SRAM's typical-only model.
 - The front-end side may take a word for up to three ``fe_clk`` edges after ``core_rst_n`` falls, and discards it with the packet that the reset cuts off. The interface specification states this window.
 - Synthesis keeps 38 flip-flops that load nothing (for example the low four bits of each coefficient half in ``u_cmem.coef_data`` and parts of the SX control word), and the placer removes them. The RTL should drop these bits.

@@ -256,7 +256,7 @@ The farthest sinks are the read-data registers at the ``dout0[31]`` end of ``u_c
 
 The skew limit of 0.7 ns puts all ``core_clk`` sinks, macro clock pins included, between 2.67 and 3.37 ns. Sinks near the entry reach about 1.4 ns unbalanced, and the tree must add about 1.3 ns to them. Non-leaf clock nets route on met3 and met4 only.
 
-A read-data register's clock must arrive no later than its macro's ``clk0`` at every corner. The macro changes ``dout0`` just after its rising ``clk0`` edge, and its timing model has no arc for that change. The hold check cannot see a late register clock. Each ``clk0`` is therefore fed from the far end of its strip's branch through as many gate levels as its read-data registers. A register clock much earlier than ``clk0`` shortens RD, which setup analysis does see.
+A read-data register's clock must arrive no later than its macro's ``clk0`` at every corner. The macro changes ``dout0`` just after its rising ``clk0`` edge, and its timing model has no arc for that change. The hold check cannot see a late register clock. Each ``clk0`` is therefore taken off the tree before it is built and fed afterwards through one ``clkbuf_4`` from the branch of the read register nearest the pin, so that it arrives one buffer after its strip's registers. A register clock much earlier than ``clk0`` shortens RD, which setup analysis does see.
 
 ``fe_clk`` enters on the west edge beside the stream input and has a small local tree.
 

@@ -59,4 +59,26 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - about 111,000 with diodes
      - not read
 
-Records: ``trial1.rst``, ``trial2.rst`` and ``cts1.rst``. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
+   * - P1
+     - a1c4cae (RTL), f6c36f1 and later (flow)
+     - clock tree and global route; detailed routing not finished
+     - -1.48 (after the tree)
+     - -65.0
+     - +0.14
+     - 0 (with 0.05 cuts)
+     - not routed
+     - 106,128 placed (241 clock gates)
+     - 45.0%
+
+   * - T4
+     - f6c36f1
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - as P1
+     - 45.0%
+
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst`` and ``pass1.rst``. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.

@@ -55,7 +55,9 @@ python3 scripts/icarus_sram_model.py "$sram" "$work/sram_model.v" SCAN
 
 # COMPILE AND RUN
 start=$SECONDS
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s scan_shift_tb -o "$work/scan_shift.vvp" \
+# A 10 ps clock-to-output on flops and latches, because with zero delay the buffers of a
+# clock tree let registers on later branches take the data of the same edge.
+iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0.01' -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram_model.v" "$netlist" tests/scan_shift_tb.sv \
   > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "iverilog could not compile $netlist"; }
 compiled=$SECONDS

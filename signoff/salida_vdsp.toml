@@ -70,3 +70,10 @@ build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb openr
 command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/3_place.odb --config flow/config.mk"
 says = "FAIL reserved_tracks"
 needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
+
+[[fault]]
+name = "idle_gates_open"
+build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb FAULT_OUT=build/power/fault/idle_gates_open.odb openroad -no_init -exit tests/faults/idle_gates_open.tcl"
+command = "IDLE_POWER_WORK=build/power/fault bash scripts/idle_power.sh build/power/fault/idle_gates_open.odb"
+says = "idle-power ratio"
+needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
