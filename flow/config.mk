@@ -77,9 +77,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# The repair after global routing took 20 minutes at this size and left setup at -1.05 ns
+# from -1.48 ns after the tree; it is skipped, and the remaining setup misses are listed.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair runs once, with a margin, in the hook after global routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Detailed routing stops after 20 passes, and one antenna round follows it, to bound the run time.
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Metal fill is left out, because its met3 shapes could land on the reserved tracks.
 export USE_FILL = 0
