@@ -1,12 +1,6 @@
 # ANTENNA REPAIR
-# A 30% ratio margin leaves room for the longer wires of detailed routing. One round: in run P1
-# each round rerouted for 8 to 20 minutes, and the rounds after the first went from 767 to 60
-# violations. The repair after detailed routing takes what is left.
-repair_antennas -iterations 1 -ratio_margin 30
-
-# repair_antennas legalizes its diodes and reroutes their nets itself. A further round of
-# detailed_placement and incremental routing here stopped with GRT-0232 (congestion) after
-# the diodes of run P1.
-check_placement -verbose
+# Antennas are repaired after detailed routing, on the real wires. In run P1 each round here
+# rerouted for 8 to 20 minutes, and its diodes broke the placement padding (DPL-0033), which
+# a further legalization and incremental route could not take (GRT-0232, congestion).
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.rpt

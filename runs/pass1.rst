@@ -87,12 +87,29 @@ With 0.2, 839 of the 1,155 reported gcells lay inside the east macros (capacity 
     met4    602636    29774    4.94%   0 / 0 / 0
     Total  4173945   942282   22.58%   0 / 0 / 0
 
-The first global-route stage also ran the flow's repair with global-route parasitics (setup -1.48 to -1.05 ns, 20 minutes), and then stopped with GRT-0232 when the antenna hook legalized the diodes and rerouted incrementally. The hook now leaves that to ``repair_antennas`` itself, and the repair after global route is skipped (``SKIP_INCREMENTAL_REPAIR``). Antenna repair then found 2,538 violations and inserted jumpers and diodes over five rounds of about ten minutes each.
+The global-route stage took three attempts:
+
+- The first also ran the flow's repair with global-route parasitics (setup -1.48 to -1.05 ns, 20 minutes), and then stopped with GRT-0232 when the antenna hook legalized the diodes and rerouted incrementally (47 minutes in all).
+- The second skipped that repair (``SKIP_INCREMENTAL_REPAIR``) and left the reroute to ``repair_antennas``: 2,538 violations, then 767, 187, 60 after rounds of 8, 8, 14 and over 20 minutes. It was stopped in its fourth round.
+- The third ran one round. Its 3,479 diodes broke the placement padding in three places (DPL-0011, DPL-0033), and the stage stopped.
+
+The hook now only reports antennas, and the repair after detailed routing takes them on the routed wires.
 
 Scan
 ----
 
 ``scripts/scan_shift.sh`` on the netlist after the tree failed all eight chains with zero-delay cells, because the clock buffers let later branches take the data of the same edge. With a 10 ps clock-to-output on flops and latches it passes: 847/848 x 7 and 309, 1,952 cycles of 50 ns.
+
+Idle power
+----------
+
+``scripts/idle_power.sh`` on the database after the tree, with placement parasitics at tt_025C_1v80, the bench's idle run and the busy window of its workload run::
+
+    IDLE_POWER idle window 11352.2 to 64688.2 ns (test=idle): standard cells 3.713219 mW, SRAMs 0.1773 mW, activity on 337740 of 337740 pins (100.0%)
+    IDLE_POWER busy window 73355.3 to 119944.3 ns (test=workload): standard cells 66.331100 mW, SRAMs 13.1617 mW, activity on 337740 of 337740 pins (100.0%)
+    IDLE_POWER ratio 0.0560 (idle over busy standard-cell power, limit 0.15)
+
+Most of the idle power is the tree above the coarse gates, including the balancing chains.
 
 Not reached or not run in P1
 ----------------------------

@@ -31,7 +31,7 @@ Figures come from run P1 (RTL of a1c4cae, flow of f6c36f1 and the commit that re
 | Global route | no overflow | 0 with a 0.05 capacity cut (1,418 with 0.2) | P1 |
 | Gated flops | at least 90% | 99.1% | scripts/gated_share.py, P1 synthesized netlist |
 | Scan chains | eight, shift through every chain | 847/848 x 7 on core_clk, 309 on fe_clk; shift passes | scripts/scan_shift.sh, P1 after the tree |
-| Idle power | at most 15% of full load | see runs/pass1.rst (placement parasitics only) | scripts/idle_power.sh |
+| Idle power | at most 15% of full load | 5.6% (3.71 mW idle, 66.33 mW busy, standard cells, tt) with placement parasitics; final netlist with extracted parasitics not yet | scripts/idle_power.sh, P1 after the tree |
 | Static IR drop | 3% per rail, 5 mW per SRAM | not measured yet | |
 
 ## Closed and open
