@@ -77,3 +77,17 @@ build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb FAULT
 command = "IDLE_POWER_WORK=build/power/fault bash scripts/idle_power.sh build/power/fault/idle_gates_open.odb"
 says = "idle-power ratio"
 needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb openroad -python -no_init -exit tests/faults/wire_on_reserved_track.py"
+command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/3_place.odb --config flow/config.mk"
+says = "FAIL reserved_tracks"
+needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
+
+[[fault]]
+name = "clock_wire_below_met3"
+build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/6_final.odb openroad -python -no_init -exit tests/faults/clock_wire_low.py"
+command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/6_final.odb --config flow/config.mk --routed"
+says = "FAIL clock_layers"
+needs = ["build/flow/results/sky130hd/salida_vdsp/base/6_final.odb"]
