@@ -79,7 +79,7 @@ Global route
    * - 0.0
      - 0
 
-With 0.2, 839 of the 1,155 reported gcells lay inside the east macros (capacity 0, usage 1), within 130 um of their core-side edge, at x = 2.6 to 2.9 mm and 3.4 mm: the router detoured the strip nets of ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7`` over the macros. The picture ``pass1_cts.png`` (the database after the tree) shows dense clusters at the mouths of the channels, largest between ``u_bank2`` and ``u_bank3`` and between ``u_bank6`` and ``u_bank7``. They are the strip cells and hold buffers on the control pins in the channels, whose clock now arrives a buffer after the pin registers. The flow uses 0.05::
+With 0.2, 839 of the 1,155 reported gcells lay inside the east macros (capacity 0, usage 1), within 130 um of their core-side edge, at x = 2.6 to 2.9 mm and 3.4 mm: the router detoured the strip nets of ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7`` over the macros. After the tree the utilization is 45.7% (``check_floorplan.py`` passes every item on ``4_cts.odb``, padding included). The picture ``pass1_cts.png`` (the database after the tree) shows dense clusters at the mouths of the channels, largest between ``u_bank2`` and ``u_bank3`` and between ``u_bank6`` and ``u_bank7``. They are the strip cells and hold buffers on the control pins in the channels, whose clock now arrives a buffer after the pin registers. The flow uses 0.05::
 
     met1   1575236   508242   32.26%   0 / 0 / 0
     met2   1334623   328053   24.58%   0 / 0 / 0
@@ -93,12 +93,17 @@ The global-route stage took three attempts:
 - The second skipped that repair (``SKIP_INCREMENTAL_REPAIR``) and left the reroute to ``repair_antennas``: 2,538 violations, then 767, 187, 60 after rounds of 8, 8, 14 and over 20 minutes. It was stopped in its fourth round.
 - The third ran one round. Its 3,479 diodes broke the placement padding in three places (DPL-0011, DPL-0033), and the stage stopped.
 
-The hook now only reports antennas, and the repair after detailed routing takes them on the routed wires.
+The hook now only reports antennas, and the repair after detailed routing takes them on the routed wires. The fourth attempt routed in 6.5 minutes with no overflow and reported 1,632 net and 1,819 pin antenna violations on the global-route estimate.
 
 Scan
 ----
 
 ``scripts/scan_shift.sh`` on the netlist after the tree failed all eight chains with zero-delay cells, because the clock buffers let later branches take the data of the same edge. With a 10 ps clock-to-output on flops and latches it passes: 847/848 x 7 and 309, 1,952 cycles of 50 ns.
+
+Shift mode
+----------
+
+The shift SDC on the database after the tree, at ss with placement parasitics: setup +7.39 ns, hold -5.56 ns. The worst hold path runs from ``scan_in[1]`` to a skid register's scan input: the flow times the scan inputs at the functional period, and setup repair had turned that input's delay cell into a ``buf_12``, so the data arrives 1.03 ns after the pin against a register clock at 6.85 ns. ``flow/scan_port_delay.tcl`` now sets the chain cells dont_touch; this change has not been run yet.
 
 Idle power
 ----------

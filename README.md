@@ -14,7 +14,7 @@ Figures come from run P1 (RTL of a1c4cae, flow of f6c36f1 and the commit that re
 |---|---|---|---|
 | Core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | WNS -1.48 ns, TNS -65 ns after the tree (missed); -0.063 ns placed with ideal clocks | P1, functional SDC |
 | Hold at ff | 50 ps uncertainty | +0.14 ns after the tree | P1 |
-| Scan shift | 20 MHz | shift simulation passes on the netlist after the tree; shift-mode STA not read after the tree (+7.18 / +0.32 ns placed, T2) | P1, scripts/scan_shift.sh |
+| Scan shift | 20 MHz | shift simulation passes on the netlist after the tree; shift-mode STA after the tree: setup +7.39 ns, hold -5.56 ns at ss (missed, runs/pass1.rst) | P1, scripts/scan_shift.sh, shift SDC |
 | Size | about 40,000 cells (locked plan 80,000) | 95,411 synthesized, 106,128 placed | P1 |
 | Utilization | 45% at start | 45.0% (cells, taps, macros over the core) | P1, check_floorplan |
 | Outline | 1.5:1, macro rows or 45% | die 3515.78 x 2341.92 um, set by the macro rows | P1 |
