@@ -66,7 +66,7 @@ The architecture plan was reviewed against the statement of work before design w
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious
      - The array and crossbar span at least 1.2 mm of the band at a low density, and the floorplan counts one clean met3 track per row.
-     - global route after placement, run T2 (no overflow, met3 at 12% of its derated capacity); after the tree, run P1 routes with no overflow only with a 0.05 capacity cut (met3 at 11.5%), because the fenced strips at the east macros overflowed with 0.2
+     - global route after placement, run T2 (no overflow, met3 at 12% of its derated capacity); after the tree, run P1 routes globally with no overflow only with a 0.05 capacity cut (met3 at 11.5%), because the fenced strips at the east macros overflowed with 0.2. Open: detailed routing from that plan left 113,746 violations after two passes, mostly met1 shorts
    * - R12
      - ``u_cstore`` in R0 and ``u_coef`` in MX put ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` on the core's west boundary, reachable only through the 10 um ring.
      - minor

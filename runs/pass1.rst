@@ -116,7 +116,36 @@ Idle power
 
 Most of the idle power is the tree above the coarse gates, including the balancing chains.
 
+Detailed routing
+----------------
+
+Detailed routing started from the fourth global route on twelve threads and was stopped after two passes of about ten minutes each, because it was not converging in the time left::
+
+    [INFO DRT-0199]   Number of violations = 136551.
+    [INFO DRT-0199]   Number of violations = 113746.
+
+.. list-table:: First pass, by layer
+   :header-rows: 1
+
+   * - Violation
+     - met1
+     - met2
+     - met3
+     - met4
+   * - Short
+     - 95,361
+     - 11,806
+     - 2,102
+     - 320
+   * - Metal spacing
+     - 13,978
+     - 3,908
+     - 1,410
+     - 10
+
+The first pass put 3.60 m of wire on met1, 2.34 m on met2, 0.54 m on met3 and 0.20 m on met4. With a 0.05 cut the global route fills met1 to 32%, and almost all violations are met1 shorts among the cells' pins. A global route with cuts of 0.5 and 0.3 on met1 and met2 (0.05 above) moved the demand up but overflowed 5,319 times (met1 1,658, met2 2,145, met3 921, met4 595), so the local demand has to come down at placement: wider strips, fewer hold buffers at the channel mouths, and a lower density where the strips meet the channels.
+
 Not reached or not run in P1
 ----------------------------
 
-See the run table for how far P1 got. Metal fill stays off. The ECO stage after routing does not exist yet.
+Detailed routing to the end, antenna repair, metal fill, GDS, extraction, the whole sign-off run and the routed checks (reserved-track shapes, clock layers). The clock-layer fault has only been run on a small routed test block. Metal fill stays off.

@@ -61,12 +61,12 @@ Each row is one flow run of the full-size design, identified by the commit of it
 
    * - P1
      - a1c4cae (RTL), f6c36f1 and later (flow)
-     - clock tree and global route; detailed routing not finished
+     - global route; detailed routing stopped after two passes (113,746 violations)
      - -1.48 (after the tree)
      - -65.0
      - +0.14
      - 0 (with 0.05 cuts)
-     - not routed
+     - 113,746 router markers after two passes
      - 106,128 placed (241 clock gates)
      - 45.0%
 

@@ -4,7 +4,7 @@ Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequ
 
 ![Run P1 after the clock tree](runs/pass1_cts.png)
 
-The design is **not signed off**. The first full pass (run P1) has region-split clock gates, fenced macro strips and a routed global plan with no overflow, but its clock tree misses the insertion and skew targets, setup after the tree is -1.48 ns, and detailed routing, GDS and the sign-off run are not done.
+The design is **not signed off**. The first full pass (run P1) has region-split clock gates, fenced macro strips and a global route with no overflow, but its clock tree misses the insertion and skew targets, setup after the tree is -1.48 ns, and detailed routing did not converge (113,746 violations after two passes, mostly met1 shorts), so GDS and the sign-off run are not done.
 
 ## Targets and results
 
@@ -29,6 +29,7 @@ Figures come from run P1 (RTL of a1c4cae, flow of f6c36f1 and the commit that re
 | Clock skew, insertion delay | 0.7 ns, 3.5 ns | 2.34 ns, 8.04 ns (missed) | check_clock_tree, P1 |
 | Non-leaf clock nets | met3 and met4 only | routed with met3-met4 clock layers; detailed wires not checked yet | |
 | Global route | no overflow | 0 with a 0.05 capacity cut (1,418 with 0.2) | P1 |
+| Detailed route | no violation | 113,746 after two passes, stopped (missed) | P1 |
 | Gated flops | at least 90% | 99.1% | scripts/gated_share.py, P1 synthesized netlist |
 | Scan chains | eight, shift through every chain | 847/848 x 7 on core_clk, 309 on fe_clk; shift passes | scripts/scan_shift.sh, P1 after the tree |
 | Idle power | at most 15% of full load | 5.6% (3.71 mW idle, 66.33 mW busy, standard cells, tt) with placement parasitics; final netlist with extracted parasitics not yet | scripts/idle_power.sh, P1 after the tree |
@@ -46,7 +47,7 @@ Closed:
 Open:
 - The clock tree misses its targets (8.04 ns insertion, 2.34 ns skew in P1). The trunk alone costs 2.9 ns, and the tree builder adds a subtree below each gate level and balances every branch to the deepest. A designed trunk with gates that drive their registers directly is still to be built (runs/pass1.rst).
 - Setup after the tree is -1.48 ns in the sequencer (the control store word through the loop logic), because the control store is clocked about 2 ns after the sequencer's registers.
-- Detailed routing, antenna closure, GDS and every sign-off check that needs them (signoff/pending). The idle-power ratio is not yet measured on the final netlist with extracted parasitics.
+- Detailed routing: with the 0.05 cut the global route fills met1, and the router leaves about 95,000 met1 shorts; higher cuts on met1 and met2 overflow at global route. The local density at the strips and channel mouths has to come down at placement (runs/pass1.rst). Antenna closure, GDS and every sign-off check that needs them are therefore open (signoff/pending). The idle-power ratio is not yet measured on the final netlist with extracted parasitics.
 - RTL freeze is not declared: the clock tree and setup results above may still call for RTL changes.
 - The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices (eight would give 2000 complex MACs per 1000 cycles).
 - Two mutant survivors that no legal port sequence can show are listed in doc/verification.rst with their reasons. Synthesis keeps 38 unloaded flops (doc/design_review.rst).
