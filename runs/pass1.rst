@@ -20,7 +20,7 @@ After the fences, repair after global placement took 1,048 s (1,698 slew and 314
     PASS read_registers: 624 read-data and skid registers, farthest 47.8 um from its dout0 pin at u_vmem.u_bank0/skid_q\[5\]$_DFFE_PP_ (limit 100 um), 8 dout0 pins unloaded
     PASS padding: 0 of 867 cells of 90 masters with six or more signal pins lack a free site beside them
 
-Placed timing (ideal clocks) was WNS -0.063 ns and TNS -0.24 ns.
+An earlier placement of this pass, whose strip members kept their global-placement x, failed the new read-register check (``FAIL read_registers: ... farthest 600.1 um``). Placed timing (ideal clocks) was WNS -0.063 ns and TNS -0.24 ns.
 
 Clock tree
 ----------
@@ -143,7 +143,7 @@ Detailed routing started from the fourth global route on twelve threads and was 
      - 1,410
      - 10
 
-The first pass put 3.60 m of wire on met1, 2.34 m on met2, 0.54 m on met3 and 0.20 m on met4. With a 0.05 cut the global route fills met1 to 32%, and almost all violations are met1 shorts among the cells' pins. A global route with cuts of 0.5 and 0.3 on met1 and met2 (0.05 above) moved the demand up but overflowed 5,319 times (met1 1,658, met2 2,145, met3 921, met4 595), so the local demand has to come down at placement: wider strips, fewer hold buffers at the channel mouths, and a lower density where the strips meet the channels.
+The first pass put 3.60 m of wire on met1, 2.34 m on met2, 0.54 m on met3 and 0.20 m on met4. With a 0.05 cut the global route fills met1 to 32%, and almost all violations are met1 shorts among the cells' pins. A global route with cuts of 0.5 and 0.3 on met1 and met2 (0.05 above) moved the demand up but overflowed 5,319 times (met1 1,658, met2 2,145, met3 921, met4 595), and cuts of 0.3 and 0.1 overflowed 1,349 times, so the local demand has to come down at placement: wider strips, fewer hold buffers at the channel mouths, and a lower density where the strips meet the channels.
 
 Not reached or not run in P1
 ----------------------------
