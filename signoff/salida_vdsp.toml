@@ -2,9 +2,13 @@ include = "signoff/salida_vdsp.limits.toml"
 design = "design.json"
 patience = 6
 
+# The final database; a stage's name (-D final=4_cts) serves a partial run while working.
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/salida_vdsp/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/salida_vdsp/base/6_final.odb"
+odb = "build/flow/results/sky130hd/salida_vdsp/base/$final.odb"
 gds = "build/flow/results/sky130hd/salida_vdsp/base/6_final.gds"
 
 # The flow's copy of the LEF gives each input pin an antenna gate area, which the kit's lacks.
@@ -39,6 +43,16 @@ scheme = "reset"
 from = ["core_rst_n", "fe_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a synchronizer on every clock it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.u_fifo.write_gray", "u_stream_in.u_fifo.write_count[3]", "u_stream_in.u_fifo.read_gray"]
+reason = "input FIFO pointers in Gray code, each bit through a two-stage synchronizer on the reading side; synthesis merges the write pointer's top bit with the write count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream_in.u_fifo.g_entry[*].word"]
+reason = "input FIFO words, read only at addresses that the synchronized write pointer has passed"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
