@@ -52,7 +52,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.40
+# At 0.40 the placer's routability mode ended at a congestion of 1.16 with the logic in a
+# 1.8 mm2 block, and global routing overflowed there once met1 was derated as the detailed
+# router needs. At 0.25 the logic spreads over most of the band (run P2 trials).
+export PLACE_DENSITY = 0.25
 # Left to itself buffer_ports picks a delay cell.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl

@@ -1,13 +1,12 @@
 # MACRO STRIP FENCES
-# Sourced before the repair that follows global placement. Every cell of an SRAM wrapper (its coarse gate, pin registers, write-data, read-data and
-# skid registers and their multiplexers) is held in a strip along the macro's port-0 edge,
-# so that dout0 drives its two loads over less than 100 um of wire and the wrapper's clock
-# branch stays inside the strip. The strip spans the macro's width and STRIP_ROWS rows,
-# from the row next to the macro's core-side edge inward. Cells outside the wrappers may
-# not enter a strip, so clock and repair buffers that land there are legalized outside it.
-# The global placer does not take these regions (with them it computes a negative density in
-# each strip and diverges, GPL-0305), so the members are moved here to the nearest point of
-# their strip, and the detailed placer legalizes them inside it.
+# Sourced before the repair that follows global placement. The registers, clock gates and
+# ties of each SRAM wrapper are held in a strip along the macro's port-0 edge, so that dout0
+# drives its two loads over less than 100 um of wire and the wrapper's clock branch stays
+# inside the strip. The strip spans the macro's width and eight rows, from the row next to
+# the macro's core-side edge inward. Other cells may not enter a strip, so clock and repair
+# buffers that land there are legalized outside it. The global placer does not take these
+# regions (with them it computes a negative density in each strip and diverges, GPL-0305),
+# so the members are moved here and the detailed placer legalizes them inside their strip.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -50,10 +49,15 @@ foreach inst $macros {
     set y_low [tcl::mathfunc::min {*}$strip]
     set y_high [expr {[tcl::mathfunc::max {*}$strip] + $row_height}]
 
+    # Only the wrapper's registers, clock gates and ties go into the strip. Its multiplexers
+    # and repair buffers stay where global placement put them: clamped into the strip, the
+    # write-data multiplexers of an east bank piled up at its west end (177 cells in 90 um).
     set members {}
     foreach cell [$block getInsts] {
         if {$cell eq $inst} continue
-        if {[string first $prefix [$cell getName]] == 0} { lappend members $cell }
+        if {[string first $prefix [$cell getName]] != 0} continue
+        if {![regexp {__(s?dfx|s?dfr|s?dfs|sdlclkp|dlclkp|conb)} [[$cell getMaster] getName]]} continue
+        lappend members $cell
     }
     if {[llength $members] < 100} {
         utl::error FLW 943 "Wrapper $prefix has only [llength $members] cells; expected its registers."
@@ -64,21 +68,63 @@ foreach inst $macros {
     odb::dbBox_create $region [$box xMin] $y_low [$box xMax] $y_high
     set x_low [$box xMin]
     set x_high [$box xMax]
+    foreach cell $members { $region addInst $cell }
+
+    # PIN REGISTERS AT THEIR PINS
+    set anchored {}
+    set position {}
     foreach cell $members {
-        $region addInst $cell
-        set master [$cell getMaster]
-        lassign [$cell getLocation] x y
-        # A register of one macro pin starts right at that pin.
-        if {[regexp {[./](read_data|skid_q|data_q|address_q)\\?\[([0-9]+)\\?\]} [$cell getName] -> base bit]} {
-            set pin [$inst findITerm "[dict get $pin_of $base]\[$bit\]"]
-            if {$pin ne "NULL"} {
-                lassign [$pin getAvgXY] found pin_x pin_y
-                if {$found} { set x [expr {$pin_x - [$master getWidth] / 2}] }
+        if {![regexp {[./](read_data|skid_q|data_q|address_q)\\?\[([0-9]+)\\?\]} [$cell getName] -> base bit]} continue
+        set pin [$inst findITerm "[dict get $pin_of $base]\[$bit\]"]
+        if {$pin eq "NULL"} continue
+        lassign [$pin getAvgXY] found pin_x pin_y
+        if {!$found} continue
+        dict set position $cell [expr {$pin_x - [[$cell getMaster] getWidth] / 2}]
+        dict set anchored $cell 1
+    }
+
+    # OTHER MEMBERS AMONG THEIR NEIGHBOURS
+    # Clamped to the strip, the members that global placement left beyond its ends pile up
+    # there (205 read multiplexer cells in one 90 um knot), which no router can reach. Each one
+    # is moved to the mean x of the cells it shares a small net with, a few passes over the
+    # strip, so that a bit's logic follows its pin register.
+    foreach cell $members {
+        if {![dict exists $anchored $cell]} { dict set position $cell [lindex [$cell getLocation] 0] }
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach cell $members {
+            if {[dict exists $anchored $cell]} continue
+            set sum 0.0
+            set count 0
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set terms [$net getITerms]
+                if {[llength $terms] > 12} continue
+                foreach other $terms {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $cell || $neighbour eq $inst} continue
+                    if {[dict exists $position $neighbour]} {
+                        set sum [expr {$sum + [dict get $position $neighbour]}]
+                    } else {
+                        set sum [expr {$sum + [lindex [$neighbour getLocation] 0]}]
+                    }
+                    incr count
+                }
             }
+            if {$count > 0} { dict set position $cell [expr {int($sum / $count)}] }
         }
-        set x [expr {min(max($x, $x_low), $x_high - [$master getWidth])}]
-        set y [expr {min(max($y, $y_low), $y_high - [$master getHeight])}]
+    }
+
+    # ROWS
+    # Members are dealt over the strip's rows in turn, so that the rows fill evenly.
+    set index 0
+    foreach cell $members {
+        set master [$cell getMaster]
+        set x [expr {min(max([dict get $position $cell], $x_low), $x_high - [$master getWidth])}]
+        set y [lindex $strip [expr {$index % [llength $strip]}]]
         $cell setLocation $x $y
+        incr index
     }
     set area 0
     foreach cell $members {
