@@ -23,13 +23,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # TEST CONTROLS
-if {[info exists ::flow_test_free] && $::flow_test_free} {
-    # Implementation runs leave scan_en and test_mode switching, arriving with the clock edge,
-    # so that repair also builds the scan-enable tree and fixes hold on shift paths.
-    # Sign-off holds both by case analysis.
-    set_input_delay -clock core_clk 0.0 [get_ports {scan_en test_mode}]
-    set_input_delay -clock fe_clk 0.0 -add_delay [get_ports {scan_en test_mode}]
-} else {
+# Sign-off holds scan_en and test_mode by case analysis. Implementation runs leave them
+# switching (TEST CONTROL PORTS below), so that repair also builds the scan-enable tree and
+# fixes hold on shift paths.
+if {!([info exists ::flow_test_free] && $::flow_test_free)} {
     # Functional mode keeps scan shift off and the reset synchronizers in use.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -45,10 +42,11 @@ set_load 0.010 [get_ports {scan_out[*]}]
 set_max_transition 0.75 [current_design]
 
 # FRONT-END PORT
-set_input_delay -clock fe_clk -max 13.0 [get_ports {fe_data[*] fe_valid}]
-set_input_delay -clock fe_clk -min 0.0 [get_ports {fe_data[*] fe_valid}]
-set_output_delay -clock fe_clk -max 13.0 [get_ports fe_ready]
-set_output_delay -clock fe_clk -min 0.0 [get_ports fe_ready]
+set front_end [at_mean_arrival fe_clk]
+set_input_delay {*}$front_end -max 13.0 [get_ports {fe_data[*] fe_valid}]
+set_input_delay {*}$front_end -min 0.0 [get_ports {fe_data[*] fe_valid}]
+set_output_delay {*}$front_end -max 13.0 [get_ports fe_ready]
+set_output_delay {*}$front_end -min 0.0 [get_ports fe_ready]
 
 # DEMAPPER PORT
 set outside [at_mean_arrival core_clk]
@@ -73,10 +71,16 @@ set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_output_delay {*}$fe_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fe_outside -min 0.0 [get_ports {scan_out[7]}]
 
+# TEST CONTROL PORTS
+if {[info exists ::flow_test_free] && $::flow_test_free} {
+    set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$fe_outside 0.0 -add_delay [get_ports {scan_en test_mode}]
+}
+
 # RESETS
 # A zero input delay gives the reset pins an arrival, without which the inputs of the
 # synchronous-release synchronizers stay unconstrained. The bound below replaces the cycle.
-set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n fe_rst_n}]
+set_input_delay {*}$core_outside 0.0 [get_ports {core_rst_n fe_rst_n}]
 # Both reset pins are asynchronous and enter only the reset synchronizers and their test bypass.
 # Release is bounded to one core_clk period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
