@@ -65,7 +65,7 @@ global-place: floorplan
 place: global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
 FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON)

@@ -1,12 +1,9 @@
-source [file join [file dirname [info script]] clock_root.tcl]
-
 # MACRO CLOCK PINS
 # Each clk0 is fed through one clkbuf_4 from the branch of the wrapper's read-data or skid
 # register nearest the pin, and the buffer stands at that register in the wrapper's strip.
-# clk0 then arrives one buffer after the registers of its branch, against the 0.05 ns that the
-# read rule asks for; the spread between the wrapper's branches must stay below that, which
-# scripts/check_clock_tree.tcl measures. The pin registers then launch ahead of clk0, which
-# the hold repair below sees.
+# clk0 then arrives one buffer after the registers of its branch, and clock_balance.tcl pads
+# the feed where another branch of the wrapper comes within 0.15 ns of it. The pin registers
+# then launch ahead of clk0, which the hold repair below sees.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
@@ -56,6 +53,8 @@ check_placement
 # The demapper budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_port_delay.tcl]

@@ -1,9 +1,5 @@
 source [file join [file dirname [info script]] padding.tcl]
 
-# CLOCK GATES AT THEIR LOADS
-# The placer leaves each gate near its enable logic, up to 2 mm from the registers that it
-# clocks. Every gate is moved to the centre of its loads, fine gates first, so that each
-# coarse gate lands among the fine gates of its unit and every branch below a gate stays short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,6 +20,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 934 "[llength $::macro_clock_pins] macro clock pins taken off their nets for the tree."
 
+# CLOCK GATES AT THEIR LOADS
+# The placer leaves each gate near its enable logic, up to 2 mm from the registers that it
+# clocks. Every gate is moved to the centre of its loads, fine gates first, so that each
+# coarse gate lands among the fine gates of its unit and every fine gate among its registers.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -58,18 +58,25 @@ for {set pass 0} {$pass < 4} {incr pass} {
     utl::info FLW 932 "Clock gate pass $pass: [llength $gates] gates, $moved moved by more than 10 um."
 }
 
-# FINE GATES BESIDE THEIR COARSE GATE
-# A fine gate below a coarse gate then sits beside it, so that the coarse gate drives a short
-# net and each path from the trunk to a register crosses one branch of the builder's, not two.
-set grouped 0
-foreach gate $gates {
-    set parent [[[$gate findITerm CLK] getNet] getFirstOutput]
-    if {$parent eq "NULL"} continue
-    set parent_inst [$parent getInst]
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$parent_inst getMaster] getName]]} continue
-    $gate setLocation {*}[$parent_inst getLocation]
-    incr grouped
+# CLOCK TRUNK
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# FE_CLK TREE
+# The builder gets only the fe_clk nets, because without -clk_nets it would buffer the
+# core_clk tree again. A net behind a clock gate gets a tree only if it is listed.
+set fe_nets {}
+set pending [list [[$block findBTerm fe_clk] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend fe_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+        }
+    }
 }
-utl::info FLW 940 "$grouped fine gates moved beside their coarse gate."
+append ::env(CTS_ARGS) " -clk_nets {[join $fe_nets]}"
+utl::info FLW 941 "Tree builder limited to the fe_clk nets: [join $fe_nets]."
 detailed_placement
 check_placement
