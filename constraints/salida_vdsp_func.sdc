@@ -42,11 +42,11 @@ set_load 0.010 [get_ports {scan_out[*]}]
 set_max_transition 0.75 [current_design]
 
 # FRONT-END PORT
-set front_end [at_mean_arrival fe_clk]
-set_input_delay {*}$front_end -max 13.0 [get_ports {fe_data[*] fe_valid}]
-set_input_delay {*}$front_end -min 0.0 [get_ports {fe_data[*] fe_valid}]
-set_output_delay {*}$front_end -max 13.0 [get_ports fe_ready]
-set_output_delay {*}$front_end -min 0.0 [get_ports fe_ready]
+# The front end's budgets count from the fe_clk pin (the specification's pin timing).
+set_input_delay -clock fe_clk -max 13.0 [get_ports {fe_data[*] fe_valid}]
+set_input_delay -clock fe_clk -min 0.0 [get_ports {fe_data[*] fe_valid}]
+set_output_delay -clock fe_clk -max 13.0 [get_ports fe_ready]
+set_output_delay -clock fe_clk -min 0.0 [get_ports fe_ready]
 
 # DEMAPPER PORT
 set outside [at_mean_arrival core_clk]
@@ -80,7 +80,7 @@ if {[info exists ::flow_test_free] && $::flow_test_free} {
 # RESETS
 # A zero input delay gives the reset pins an arrival, without which the inputs of the
 # synchronous-release synchronizers stay unconstrained. The bound below replaces the cycle.
-set_input_delay {*}$core_outside 0.0 [get_ports {core_rst_n fe_rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n fe_rst_n}]
 # Both reset pins are asynchronous and enter only the reset synchronizers and their test bypass.
 # Release is bounded to one core_clk period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]

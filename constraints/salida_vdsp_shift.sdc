@@ -40,31 +40,29 @@ set_max_transition 0.75 [current_design]
 # CORE_CLK PORTS
 set core_inputs [get_ports {dm_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {dm_data[*] dm_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max $shift_budget $core_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set_output_delay {*}$core_outside -max $shift_budget $core_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_outputs
+set_input_delay -clock core_clk -max $shift_budget $core_inputs
+set_input_delay -clock core_clk -min 0.0 $core_inputs
+set_output_delay -clock core_clk -max $shift_budget $core_outputs
+set_output_delay -clock core_clk -min 0.0 $core_outputs
 
 # FE_CLK PORTS
 set fe_inputs [get_ports {fe_data[*] fe_valid scan_in[7]}]
 set fe_outputs [get_ports {fe_ready scan_out[7]}]
-set fe_outside [at_mean_arrival fe_clk]
-set_input_delay {*}$fe_outside -max $shift_budget $fe_inputs
-set_input_delay {*}$fe_outside -min 0.0 $fe_inputs
-set_output_delay {*}$fe_outside -max $shift_budget $fe_outputs
-set_output_delay {*}$fe_outside -min 0.0 $fe_outputs
+set_input_delay -clock fe_clk -max $shift_budget $fe_inputs
+set_input_delay -clock fe_clk -min 0.0 $fe_inputs
+set_output_delay -clock fe_clk -max $shift_budget $fe_outputs
+set_output_delay -clock fe_clk -min 0.0 $fe_outputs
 
 # TEST CONTROL PORTS
-set_input_delay {*}$core_outside -max $shift_budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$fe_outside -max $shift_budget -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$fe_outside -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock core_clk -max $shift_budget [get_ports {scan_en test_mode}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock fe_clk -max $shift_budget -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock fe_clk -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # RESETS
 # A zero input delay gives the reset pins an arrival, without which the inputs of the
 # synchronous-release synchronizers stay unconstrained. The bound below replaces the cycle.
-set_input_delay {*}$core_outside 0.0 [get_ports {core_rst_n fe_rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n fe_rst_n}]
 # Both reset pins are asynchronous and reach the registers through the test bypass in this mode.
 # Release is bounded to one core_clk functional period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]

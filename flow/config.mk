@@ -91,3 +91,4 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Metal fill is left out, because its met3 shapes could land on the reserved tracks.
 export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

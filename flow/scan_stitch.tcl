@@ -14,12 +14,14 @@ proc input_load_net {block buffer_master name} {
     if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
         return [[[[lindex $loads 0] getInst] findITerm X] getNet]
     }
-    set core_net [odb::dbNet_create $block "scan_port_${name}_core"]
+    # Brackets in a plain name come back escaped from extraction and no longer match.
+    set base [string map {[ _ ] ""} $name]
+    set core_net [odb::dbNet_create $block "scan_port_${base}_core"]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $core_net
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_port_${name}_buf"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_port_${base}_buf"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $core_net
     set box [[$block findBTerm $name] getBBox]

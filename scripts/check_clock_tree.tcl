@@ -1,4 +1,4 @@
-# Usage: CLOCK_DB=<odb after the clock tree> CLOCK_CORNER=slow|fast CLOCK_ROUTED=0|1 openroad -exit check_clock_tree.tcl
+# Usage: CLOCK_DB=<odb after the clock tree> CLOCK_CORNER=slow|fast CLOCK_ROUTED=0|1 [CLOCK_SPEF=<spef when routed>] openroad -exit check_clock_tree.tcl
 set project [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(CLOCK_CORNER)
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -19,8 +19,13 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $project/constraints/salida_vdsp_func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# A routed database carries no global route to estimate from, so its extracted SPEF is read.
 if {$::env(CLOCK_ROUTED)} {
-    estimate_parasitics -global_routing
+    if {![info exists ::env(CLOCK_SPEF)] || ![file exists $::env(CLOCK_SPEF)]} {
+        puts "FAIL parasitics: a routed database needs CLOCK_SPEF, the extracted parasitics"
+        exit 1
+    }
+    read_spef $::env(CLOCK_SPEF)
 } else {
     estimate_parasitics -placement
 }

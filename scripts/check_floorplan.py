@@ -86,16 +86,30 @@ def check_outline(block, report, dbu, macro_width, channel):
                 f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um (aspect {aspect:.4f}), core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, ring {min(rings) / dbu:.2f} um")
 
 
+def is_fill(master):
+    return master.getType() == "CORE_SPACER" or re.search(r"__(fill|decap)_", master.getName()) is not None
+
+
 def check_utilization(block, report, dbu):
     core = block.getCoreArea()
     areas = collections.Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
-        kind = "macros" if master.isBlock() else "taps" if master.getType() == "CORE_WELLTAP" else "cells"
+        if master.isBlock():
+            kind = "macros"
+        elif master.getType() == "CORE_WELLTAP":
+            kind = "taps"
+        elif is_fill(master):
+            kind = "fill"
+        else:
+            kind = "cells"
         areas[kind] += master.getWidth() * master.getHeight()
     core_area = core.dx() * core.dy()
-    share = sum(areas.values()) / core_area
+    # Filler and decap cells that close the rows after routing are not counted.
+    share = (areas["cells"] + areas["taps"] + areas["macros"]) / core_area
     text = ", ".join(f"{kind} {areas[kind] / dbu ** 2 / 1e6:.4f} mm2" for kind in ("cells", "taps", "macros"))
+    if areas["fill"]:
+        text += f"; fill and decap {areas['fill'] / dbu ** 2 / 1e6:.4f} mm2 not counted"
     report.item("utilization", core_area > 0, f"{share:.1%} ({text}, core {core_area / dbu ** 2 / 1e6:.4f} mm2)")
 
 
@@ -333,7 +347,8 @@ def check_padding(block, report, db, dbu):
         site = row.getSite().getWidth()
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced():
+        # Filler and decap cells have no pins and stand in free sites.
+        if master.isBlock() or not inst.isPlaced() or is_fill(master):
             continue
         box = inst.getBBox()
         rows[box.yMin()].append((box.xMin(), box.xMax(), master.getName(), inst.getName()))
