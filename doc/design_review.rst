@@ -61,12 +61,12 @@ The architecture plan was reviewed against the statement of work before design w
      - From the entry between ``u_bank1`` and ``u_bank2`` the ``u_coef`` clock pin was 4.05 mm away. At 0.48 ns/mm on met4 and 0.59 ns/mm on met3 with two gate levels the path was about 3.75 ns, and a stock tree about 4 to 4.5 ns, against 3.5 ns.
      - serious
      - A designed minimum-width trunk with a ``clkbuf_16`` about every millimetre, coarse gates at their units, fine gates driving registers, and the west macros mirrored. The specification derives 3.37 ns at the farthest sink.
-     - ``scripts/check_clock_tree.tcl`` after the tree. Open: the stock tree of run C1 missed (8.91 ns, skew 4.37 ns), and run P1, with coarse gates split by region and the entry buffer, still misses (8.04 ns, skew 2.34 ns). The trunk alone takes 2.9 ns, and the builder adds a subtree below each gate level (runs/pass1.rst)
+     - ``scripts/check_clock_tree.tcl`` after the tree and on the final layout. Open: run P2's designed tree (runs/pass2.rst) gives 4.94 ns insertion and 0.92 ns skew at ss with extracted parasitics (5.41 and 0.80 ns after the tree), against 8.04 and 2.34 ns in run P1. The port and its channel wire take 0.56 ns, each loaded ``clkbuf_16`` stage 0.45 to 0.65 ns, and the ``clk0`` feeds' padding sets the skew
    * - R11
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious
      - The array and crossbar span at least 1.2 mm of the band at a low density, and the floorplan counts one clean met3 track per row.
-     - global route after placement, run T2 (no overflow, met3 at 12% of its derated capacity); after the tree, run P1 routes globally with no overflow only with a 0.05 capacity cut (met3 at 11.5%), because the fenced strips at the east macros overflowed with 0.2. Open: detailed routing from that plan left 113,746 violations after two passes, mostly met1 shorts
+     - global and detailed routing of run P2 (runs/pass2.rst): with capacity cuts of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 the global route has no overflow (met3 at 32.8% of its derated capacity), and detailed routing converged to zero markers before the antenna round and to 10 after it. Run P1's global route with 0.05 cuts had left the detailed router 113,746 markers
    * - R12
      - ``u_cstore`` in R0 and ``u_coef`` in MX put ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` on the core's west boundary, reachable only through the 10 um ring.
      - minor
@@ -76,7 +76,7 @@ The architecture plan was reviewed against the statement of work before design w
      - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
      - minor
      - Read-data registers within 100 um of the pins.
-     - ``scripts/check_floorplan.py`` (read_registers): run P1 places every read-data and skid register within 47.8 um of its pin, in a fenced strip. Sign-off's capacitance check (electrical) is not run yet
+     - ``scripts/check_floorplan.py`` (read_registers): run P2 places every read-data and skid register within 41.5 um of its pin, in a fenced strip. Sign-off's capacitance check (electrical) of run P2 lists no ``dout0`` pin among its misses
    * - S1
      - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
      - serious

@@ -106,3 +106,18 @@ Timing after the tree and the flow's repair (functional SDC with ``scan_en`` and
 The worst is the half-cycle path from the control store, read at the falling edge, through the loop logic to a count gate's enable. The control store's ``clk0`` arrives 4.49 ns after the falling edge, three stages below its coarse gate, and the count gate takes its clock straight from the sequencer's coarse gate, 0.8 ns ahead of the registers.
 
 Every port budget now counts from the mean register arrival (``at_mean_arrival``), in the shift SDC too, and in the flow for ``scan_en`` and ``test_mode``. Counted from the clock's edge, the flow's hold repair had chased the scan-enable, front-end and reset pins against a 5 ns tree (-3.7 ns at the slow corner over 2,396 endpoints) and was stopped.
+
+Global and detailed routing
+---------------------------
+
+The global route after the tree had no overflow with the flow's cuts (8.72 m of wire; met1 45.7%, met2 34.7%, met3 32.8%, met4 14.6% of the derated capacity) and took 4 minutes. Its antenna report counted 2,027 net violations on the estimate.
+
+Detailed routing ran on twelve threads. The first call converged to zero markers in seven passes. One round of antenna repair then inserted 7,357 diodes, and the second call stopped at its 20-pass limit with 10 markers, in 75 minutes in all::
+
+    first call:  65698  30723  26059  3065  124  6  0
+    second call: 47779  16070  13192  5595  3090  2370  1894  1490  1430  1050
+                 414  146  113  77  69  45  43  43  18  10
+
+The ten markers (five shorts, three spacing, on met1 and met2) lie within 70 um of each other at the west end of ``u_bank5``'s strip, where slice 14's multiplier logic meets the strip and the diodes added density. The routed wire is 3.12 m on met1, 2.35 m on met2, 1.19 m on met3 and 0.42 m on met4, with 763,505 vias. 245 nets still break the antenna rule after the repair round. P1's detailed routing had stalled at 113,746 markers.
+
+The final stage (``make final``) wrote ``6_final.odb``, the SPEF of the flow's extraction and ``6_final.gds`` without errors. Instance and net names of the scan port buffers held the port's bus index (``scan_port_scan_in[0]_buf``), which extraction escapes, so that sign-off's SPEF did not match the netlist (power and drop could not run, and 16 nets had no parasitics in the first whole run). ``flow/final_names.tcl`` renames them before the final database, and ``flow/scan_stitch.tcl`` no longer makes such names. The final stage was run again with that hook on P2's routed database. The picture ``pass2_final.png`` is the flow's routing picture of ``6_final.odb``, with the router's markers at the west end of ``u_bank5``.

@@ -26,7 +26,8 @@ if {[info exists ::env(POWER_DB)] && $::env(POWER_DB) ne ""} {
 set ::clock_tree_built 1
 foreach pin [get_pins -of_objects [get_nets core_clk]] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)} $master]} {
+    # Antenna diodes hang on the port net after routing.
+    if {![regexp {^sky130_fd_sc_hd__((clk)?(buf|inv)|diode)} $master]} {
         set ::clock_tree_built 0
     }
 }
