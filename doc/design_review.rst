@@ -76,7 +76,7 @@ The architecture plan was reviewed against the statement of work before design w
      - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
      - minor
      - Read-data registers within 100 um of the pins.
-     - ``scripts/check_floorplan.py`` (read_registers): run P2 places every read-data and skid register within 41.5 um of its pin, in a fenced strip. Sign-off's capacitance check (electrical) of run P2 lists no ``dout0`` pin among its misses
+     - ``scripts/check_floorplan.py`` (read_registers): run P2 places every read-data and skid register within 41.5 um of its pin, in a fenced strip. Open: sign-off's capacitance check (electrical) of run P2 finds 63 ``dout0`` pins over their 27.56 fF at ss (up to 45.7 fF), and the worst drives a buffer that the repair placed between the pin and its registers
    * - S1
      - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
      - serious

@@ -121,3 +121,69 @@ Detailed routing ran on twelve threads. The first call converged to zero markers
 The ten markers (five shorts, three spacing, on met1 and met2) lie within 70 um of each other at the west end of ``u_bank5``'s strip, where slice 14's multiplier logic meets the strip and the diodes added density. The routed wire is 3.12 m on met1, 2.35 m on met2, 1.19 m on met3 and 0.42 m on met4, with 763,505 vias. 245 nets still break the antenna rule after the repair round. P1's detailed routing had stalled at 113,746 markers.
 
 The final stage (``make final``) wrote ``6_final.odb``, the SPEF of the flow's extraction and ``6_final.gds`` without errors. Instance and net names of the scan port buffers held the port's bus index (``scan_port_scan_in[0]_buf``), which extraction escapes, so that sign-off's SPEF did not match the netlist (power and drop could not run, and 16 nets had no parasitics in the first whole run). ``flow/final_names.tcl`` renames them before the final database, and ``flow/scan_stitch.tcl`` no longer makes such names. The final stage was run again with that hook on P2's routed database. The picture ``pass2_final.png`` is the flow's routing picture of ``6_final.odb``, with the router's markers at the west end of ``u_bank5``.
+
+Sign-off
+--------
+
+The whole run, ``signoff run signoff/salida_vdsp.toml -j 8 --record``, ended ``SIGNOFF OPEN`` (23 passed, 4 not applicable, 7 open, each on the pending list, 56 minutes). It read the final layout of P2 with the port budgets of the limits (commit 49765b7). A first whole run, before the renaming and with the port budgets of commit 8ad0d4a, had failed power, drop and parasitics on the bracketed names and the SDC check on the front-end and shift-mode budgets, which the limits time at the pin edge. Its other results matched the second run's, apart from the hold misses that the restored pin-edge budgets bring and a fault whose clean command needed a database that only the fault builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, size, coverage, mutants
+     - pass
+   * - equiv, rtl, gatesim, structure, crossings
+     - pass on the final netlist
+   * - placement, macros, grid, power, ir, parasitics, corners
+     - pass (worst static drop 0.03%)
+   * - sdc, constrained, exceptions, clocks
+     - pass
+   * - routing
+     - open: 5 shorts and 3 spacing markers at x 1538-1608 um, y 427-472 um
+   * - drc
+     - open: m1.2 x 4 and m2.2 x 1 at the same spot (41 minutes)
+   * - lvs
+     - open: the 3 shorts of that spot
+   * - antenna
+     - open: 245 nets
+   * - slack
+     - open (see below)
+   * - electrical
+     - open: 1,744 slew and 123 capacitance misses at ss
+   * - faults
+     - open: ``clock_wire_below_met3`` cannot run clean while the layout fails the clock-layer check
+
+The check lines are in ``pass2_signoff.txt``. Worst paths, from ``build/signoff/salida_vdsp/timing``::
+
+    setup/func/ss_100C_1v60: -0.91712 ns, u_seq/u_cstore/u_macro/dout0[21] to u_seq/g_loop[2].u_count_gate.u_cell/GATE; 254 of 12988 endpoints miss
+    hold/func/ss_100C_1v60:  -1.6464 ns, fe_data[17] to u_stream_in/pin_data[17]$_DFF_P_/D; 33 of 12973 endpoints miss
+    hold/func/ff_n40C_1v95:  -0.68591 ns, fe_data[17] to u_stream_in/pin_data[17]$_DFF_P_/D; 33 of 12973 endpoints miss
+    hold/shift/ss_100C_1v60: -3.4895 ns, scan_in[0] to u_cmem.u_coef/alt_q$_DFF_PN0_/SCD; 94 of 12963 endpoints miss
+    hold/shift/ff_n40C_1v95: -1.3128 ns, scan_in[0] to u_cmem.u_coef/alt_q$_DFF_PN0_/SCD; 94 of 12963 endpoints miss
+
+The setup miss is the half-cycle path from the control store to the count-gate enables, 0.25 ns worse than after the tree. The hold misses are inputs that the limits time at the pin edge: ``fe_data`` and ``fe_valid`` in the functional mode, and every scan input in the shift mode. P2 was repaired with those budgets counted from the mean register arrival, 2.8 ns (``fe_clk``) and 4.3 ns (``core_clk``) later, so it has no delay on those inputs. The worst slews are on the enable nets that cloned clock gates share across their unit, which the repair after the tree did not buffer, and on antenna diodes on those nets.
+
+The project's own checks on the final layout (``make signoff`` runs them after the command)::
+
+    PASS utilization: 45.6% (cells 0.7675 mm2, taps 0.0866 mm2, macros 2.8454 mm2; fill and decap 4.3277 mm2 not counted, core 8.1102 mm2)
+    PASS reserved_tracks: 547 tracks from 428.06 to 1913.18 um blocked across the die, no other met3 shape on them
+    PASS read_registers: 624 read-data and skid registers, farthest 41.5 um from its dout0 pin
+    FAIL padding: 20 of 867 cells of 90 masters with six or more signal pins lack a free site beside them
+    FAIL clock_layers: 4326 segments (17443.2 um) below met3 on 916 non-leaf clock nets, first: core_clk on met2
+    FAIL insertion: 4.938 ns latest of 5943 sinks (limit 3.5 ns)
+    FAIL skew: 0.915 ns, 4.023 to 4.938 ns (limit 0.7 ns)
+    PASS read_clock: ... latest -0.145 ns against its clk0 (slow)
+    FAIL read_clock: ... latest -0.049 ns against its clk0 at u_vmem.u_bank3/skid_q[15]$_DFFE_PP_/CLK (limit -0.050 ns) (fast)
+    SCAN PASS (1952 cycles of 50 ns, every chain)
+    IDLE_POWER ratio 0.0692 (idle over busy standard-cell power, limit 0.15)
+
+The clock checks read the flow's SPEF of ``6_final.odb``, one extraction for both corners. Every padding miss is a cell beside an antenna diode. Of the clock-layer segments, 2,917 are shorter than 3 um (pin access) and 142 longer than 20 um, up to 167 um on met2. Both were seen only on the final layout.
+
+Not run or not reached
+----------------------
+
+- No ECO round after routing: the ten markers, the antenna nets, the hold misses at the pin-edge inputs and the setup miss are left in this layout.
+- The flow's stamps for the stages up to detailed routing hold the inputs of P2 (the SDC of commit 8ad0d4a). With the SDC of 49765b7, ``make`` runs every stage again from synthesis.
+- Metal fill is not inserted; sign-off's density rules are off.

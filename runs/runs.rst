@@ -81,4 +81,16 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - as P1
      - 45.0%
 
-Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst`` and ``pass1.rst``. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
+   * - P2
+     - a1c4cae (RTL), 99bb6ad (flow to detailed routing), 49765b7 (final stage)
+     - GDS and a whole sign-off run
+     - -0.92 (sign-off, extracted)
+     - -45.3
+     - -1.65 (fe_data at the pin edge, not repaired)
+     - 0 (with 0.45, 0.35, 0.1, 0.1 cuts)
+     - 10 router markers, 5 DRC markers, 3 LVS shorts
+     - 95,401 synthesized, 0.7675 mm2 after routing
+     - 45.1% placed, 45.6% final
+
+
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst`` and ``pass2.rst``. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
