@@ -92,5 +92,26 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - 95,401 synthesized, 0.7675 mm2 after routing
      - 45.1% placed, 45.6% final
 
+   * - T5
+     - df18c8f
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - as P2
+     - 45.1%
 
-Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst`` and ``pass2.rst``. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
+   * - T6
+     - a1c98f0
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - as P2
+     - 45.1%
+
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst`` and ``pass2.rst``. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
