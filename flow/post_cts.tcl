@@ -59,7 +59,13 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_port_delay.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
+# SLEW AND LOAD AFTER THE TREE
+# The gate clones of the tree share their original's enable net across the unit, and the
+# placement repair never saw those nets. The margins leave room for the routed wire and the
+# antenna diodes that come later.
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # SCAN INPUT DELAY
 # The shift budget lets scan_en, test_mode and scan_in change right at the clock pin, and the
 # registers see the clock several nanoseconds later. Each such input gets a chain of delay
-# cells right behind its port buffer, long enough for hold at the fast corner with the flow's
+# cells right behind its port buffer, long enough for hold at both corners with the flow's
 # hold margin; repair_timing would otherwise add a delay cell in front of every register.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,11 +11,15 @@ foreach port_name {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     set port [get_ports $port_name]
     set added 0
     while {1} {
-        set paths [find_timing_paths -from $port -path_delay min -corner fast]
-        if {[llength $paths] == 0} {
-            utl::error FLW 950 "No hold path from $port_name."
+        # The slow corner's longer tree can need more delay than the fast corner's.
+        set slack 1e9
+        foreach corner {fast slow} {
+            set paths [find_timing_paths -from $port -path_delay min -corner $corner]
+            if {[llength $paths] == 0} {
+                utl::error FLW 950 "No hold path from $port_name."
+            }
+            set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
         }
-        set slack [get_property [lindex $paths 0] slack]
         if {$slack >= $hold_target || $added >= 16} break
         # The port buffer drives the net that gets the next delay cell.
         set port_net [[$block findBTerm $port_name] getNet]
@@ -35,6 +39,6 @@ foreach port_name {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
         estimate_parasitics -placement
         incr added
     }
-    utl::info FLW 951 [format "%s: %d x %s, fast-corner hold slack %.3f ns." $port_name $added $delay_cell $slack]
+    utl::info FLW 951 [format "%s: %d x %s, hold slack %.3f ns." $port_name $added $delay_cell $slack]
 }
 detailed_placement
