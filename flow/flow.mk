@@ -31,7 +31,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROO
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
 # Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
-LATE_STAGES = cts grt route final
+LATE_STAGES = cts grt route eco final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (sha256sum $(2); \
@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts grt route final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route eco final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -68,7 +68,8 @@ place: global-place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_ROOT)/flow/final_names.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl eco_extract.tcl eco.tcl)
+FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(FLOW_ROOT)/flow/final_names.tcl
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
@@ -76,10 +77,18 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
+# The router's database is kept as 5_2_detail.odb; the ECO stage reads it and writes the
+# 5_2_route.odb that fill and the final stage take.
 route: grt
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_detail.odb,$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb)
 
-final: route
+eco: route
+	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_INPUT=5_2_detail.odb && \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_detail.odb && \
+	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: eco
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 ci-flow: global-place
