@@ -2,9 +2,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] padding.tcl]
+# Routing layers, cuts and padding as in the global route.
+source [file join [file dirname [info script]] global_route.tcl]
 set block [ord::get_db_block]
 remove_fillers
+
+# SCAN INPUTS
+# Implementation runs time the chain inputs at the functional period with the 10 ns shift
+# budget, which left 0.01 ns of setup on scan_in[6] and stopped hold repair behind its delay
+# chain. The shift period of 50 ns leaves them 40 ns, so this stage gives them no setup budget.
+set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock fe_clk -max 0.0 [get_ports {scan_in[7]}]
 
 # PARASITICS OF THE ROUTED WIRES
 # From eco_extract.tcl, run on the same database in a session of its own.
@@ -44,7 +52,6 @@ foreach inst [$block getInsts] {
 # REPAIR ON EXTRACTED PARASITICS
 # Routed wire and the antenna diodes add load that the estimates did not hold. Buffers are
 # kept and pins are not swapped, so that every changed net shows in its pin list.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
@@ -116,7 +123,12 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 980 "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed."
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# GUIDES
+# A new global route gives every net fresh guides. The router crashed in its guide processing
+# (genGuides) on the guides that the routed database holds, with or without an incremental
+# global route of the changed nets; with fresh guides it keeps the remaining wires.
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
