@@ -6,6 +6,8 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] global_route.tcl]
 set block [ord::get_db_block]
 remove_fillers
+# The stage scripts of the flow set these; without them the repair chose probe cells.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # SCAN INPUTS
 # Implementation runs time the chain inputs at the functional period with the 10 ns shift
@@ -131,18 +133,36 @@ global_connect
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
+# The global route of a routed database reports congestion, and the router refuses guides
+# marked congested (DRT-0352) once the antenna repair has routed its diodes. The marks are
+# taken off before each pass, and the detailed router resolves the crowding itself.
+proc clear_congested_guides {block} {
+    set cleared 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cleared
+        }
+    }
+    utl::info FLW 985 "ECO: $cleared congested guides unmarked."
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+clear_congested_guides $block
 detailed_route {*}$route_args
 
 # ANTENNA ROUNDS
-# Diodes from each round are legalized with the padding, every other cell locked, before the
-# router joins them.
+# Diodes from each round are legalized with the padding, every routed cell locked, before the
+# router joins them. A routed diode that moved would leave its wire behind (DRT-0206).
 proc legalize_new_cells {block before} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-            && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -162,6 +182,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![repair_antennas -ratio_margin 10]} break
     legalize_new_cells $block $before
     global_connect
+    clear_congested_guides $block
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.rpt
