@@ -114,4 +114,26 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - as P2
      - 45.1%
 
-Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst`` and ``pass2.rst``. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
+   * - P3
+     - a1c4cae (RTL), 86e9193 (flow to detailed routing), 93141e5 (ECO and final stages)
+     - GDS and a whole sign-off run
+     - -4.78 (sign-off, extracted, scan input to a scan-data pin)
+     - -74.5
+     - -0.18 (func); -2.75 (shift, dm_ready)
+     - 0 (with 0.45, 0.35, 0.1, 0.1 cuts)
+     - 0 router markers after the ECO stage; 4 antenna nets
+     - 95,401 synthesized, 0.8077 mm2 after routing
+     - 45.1% placed, 46.1% final
+
+   * - T7
+     - 7262cfc
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - as P3
+     - 45.1%
+
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst`` and ``pass3.rst``. T7 is ``.ci/run`` on a clean clone of 7262cfc with an empty HOME, which passed in 42 minutes; the commits after it change only the ECO stage and the records. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
