@@ -54,14 +54,27 @@ set_input_delay {*}$outside -max 5.3 [get_ports dm_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports dm_ready]
 set_output_delay {*}$outside -max 5.3 [get_ports {dm_data[*] dm_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dm_data[*] dm_valid}]
+# The shift mode times dm_ready from the pin, whose edge comes before the mean arrival.
+# Implementation runs add a hold check from the pin edge, launched by a virtual copy of
+# core_clk that has no latency, so that repair covers hold in both modes (run P3: -2.75 ns of
+# shift-mode hold at dm_ready, which implementation counted from the mean arrival only).
+if {[info exists ::flow_test_free] && $::flow_test_free} {
+    create_clock -name core_clk_pin -period 13.333
+    set_clock_uncertainty -hold 0.05 [get_clocks core_clk_pin]
+    set_input_delay -clock core_clk_pin -min 0.0 -add_delay [get_ports dm_ready]
+}
 
 # SCAN PORTS
-# The chains also load functional nets, so the scan ports keep the shift budget here,
+# The scan outputs are driven by functional registers, so they keep the shift budget here,
 # counted from the mean register clock like the demapper port.
 set core_outside [at_mean_arrival core_clk]
 set fe_outside [at_mean_arrival fe_clk]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# The scan inputs load only the scan-data pins of the chain heads, through delay chains for
+# shift-mode hold. With scan_en held at 0 those pins select nothing, so the functional mode
+# gives the scan inputs no budget (the shift mode times them at 10 ns from the pin). A 10 ns
+# budget here failed setup by 4.78 ns at ss on the delay chains (run P3).
 # Implementation runs count the scan inputs from the pin, as the shift mode does, so that
 # hold on the chain inputs is repaired against the pin edge.
 if {[info exists ::flow_test_free] && $::flow_test_free} {
@@ -71,9 +84,9 @@ if {[info exists ::flow_test_free] && $::flow_test_free} {
     set core_scan_clock $core_outside
     set fe_scan_clock $fe_outside
 }
-set_input_delay {*}$core_scan_clock -max 10.0 $core_scan_in
+set_input_delay {*}$core_scan_clock -max 0.0 $core_scan_in
 set_input_delay {*}$core_scan_clock -min 0.0 $core_scan_in
-set_input_delay {*}$fe_scan_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fe_scan_clock -max 0.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$fe_scan_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -max 10.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out

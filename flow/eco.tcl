@@ -5,20 +5,17 @@ set_propagated_clock [all_clocks]
 # Routing layers, cuts and padding as in the global route.
 source [file join [file dirname [info script]] global_route.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 # The stage scripts of the flow set these; without them the repair chose probe cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# SCAN INPUTS
-# Implementation runs time the chain inputs at the functional period with the 10 ns shift
-# budget, which left 0.01 ns of setup on scan_in[6] and stopped hold repair behind its delay
-# chain. The shift period of 50 ns leaves them 40 ns, so this stage gives them no setup budget.
-set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock fe_clk -max 0.0 [get_ports {scan_in[7]}]
-
 # PARASITICS OF THE ROUTED WIRES
-# From eco_extract.tcl, run on the same database in a session of its own.
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# From eco_extract.tcl, run on the same database in a session of its own: the slow corner
+# with the kit's maximum RC and the fast corner with its minimum, as sign-off extracts them.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
@@ -113,6 +110,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 984 "ECO: $extended nets with wire extensions are routed again."
 
+# A non-leaf clock net whose wire runs below met3 for more than one routing cell (6.9 um) is
+# routed again, on guides moved to met3 and met4 (clock_guides.tcl).
+source [file join [file dirname [info script]] clock_guides.tcl]
+set clock_nets [clock_guides_nonleaf_nets $block]
+set low_clock 0
+foreach net $clock_nets {
+    if {[clock_guides_longest_low_segment $decoder $net] > 6.9 * $dbu} {
+        dict set touched [$net getName] 1
+        incr low_clock
+    }
+}
+utl::info FLW 986 "ECO: $low_clock of [llength $clock_nets] non-leaf clock nets run below met3 and are routed again."
+
 set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -130,7 +140,12 @@ global_connect
 # A new global route gives every net fresh guides. The router crashed in its guide processing
 # (genGuides) on the guides that the routed database holds, with or without an incremental
 # global route of the changed nets; with fresh guides it keeps the remaining wires.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion.rpt
+# Layer jumpers on the global route break the long single-layer runs of the new routes into
+# the ratio; diodes wait for the detailed route. Run P3's antenna rounds after detailed routing
+# alone put up to 40 diodes on one net, which then broke the slew limit (5.43 ns at ss).
+repair_antennas -jumper_only -ratio_margin 10
+utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
 
 # DETAILED ROUTE
 # The global route of a routed database reports congestion, and the router refuses guides
@@ -151,10 +166,99 @@ proc clear_congested_guides {block} {
     utl::info FLW 985 "ECO: $cleared congested guides unmarked."
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-clear_congested_guides $block
-detailed_route {*}$route_args
+# A pin that the router finds no access point for stops it (DRT-1231). The pin is named only in
+# the log. Its cell moves by one site, alternately right and left, and is legalized with the
+# cells within 20 um free to make room and every other cell locked; the wires of the nets on
+# every cell that moved are removed, and the router starts again.
+proc eco_find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    return $inst
+}
+
+# Returns the cells that moved.
+proc eco_shift_cell {block inst step} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {20 * $dbu}]
+    set site [[[$inst getMaster] getSite] getWidth]
+    set box [$inst getBBox]
+    set places [dict create]
+    set held {}
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] ne "PLACED"} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
+            && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach} {
+            dict set places $other [$other getLocation]
+        } else {
+            $other setPlacementStatus LOCKED
+            lappend held $other
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step * $site}] $y
+    detailed_placement
+    foreach other $held { $other setPlacementStatus PLACED }
+    set moved {}
+    dict for {other place} $places {
+        if {[$other getLocation] ne $place} { lappend moved $other }
+    }
+    return $moved
+}
+
+proc route_eco {block route_args} {
+    set tried [dict create]
+    set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    set seen [file size $log_name]
+    for {set attempt 1} {1} {incr attempt} {
+        clear_congested_guides $block
+        if {![catch {detailed_route {*}$route_args} message]} return
+        if {![string match *DRT-1231* $message] || $attempt >= 8} {
+            error $message
+        }
+        after 2000
+        # Only the lines of this attempt.
+        set log [open $log_name]
+        seek $log $seen
+        set text [read $log]
+        set seen [tell $log]
+        close $log
+        set cells {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            lappend cells [file dirname $pin]
+        }
+        set moved 0
+        foreach name [lsort -unique $cells] {
+            set inst [eco_find_inst $block $name]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names a pin of $name, which is no cell of the design."
+            }
+            set count [expr {[dict exists $tried $name] ? [dict get $tried $name] : 0}]
+            if {$count >= 4} continue
+            dict set tried $name [incr count]
+            set shifted [eco_shift_cell $block $inst [expr {$count % 2 ? 1 : -1}]]
+            if {[lsearch -exact $shifted $inst] < 0} continue
+            foreach cell $shifted {
+                foreach iterm [$cell getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                }
+            }
+            incr moved
+            utl::warn FLW 988 "ECO: no access point on a pin of $name; it and [expr {[llength $shifted] - 1}] cells beside it moved, and their nets are routed again."
+        }
+        if {$moved == 0} {
+            error "$message, and no cell that it names could move."
+        }
+        global_connect
+    }
+}
+
+route_eco $block $route_args
 
 # ANTENNA ROUNDS
 # Diodes from each round are legalized with the padding, every routed cell locked, before the
@@ -182,13 +286,12 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![repair_antennas -ratio_margin 10]} break
     legalize_new_cells $block $before
     global_connect
-    clear_congested_guides $block
-    detailed_route {*}$route_args
+    route_eco $block $route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
 report_placement_check
 
 if {![design_is_routed]} {
     utl::error FLW 982 "ECO: the design has unrouted nets."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

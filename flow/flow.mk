@@ -82,10 +82,16 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_detail.odb,$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb)
 
+# One ECO round: extraction at both corners in a session of its own, then repair and reroute.
+# $(1) is the database read, $(2) the round's name, $(3) the database written.
+eco_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
+
+# The second round repairs what the first round's new wires and antenna diodes brought.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_INPUT=5_2_detail.odb && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_detail.odb && \
+	    $(call eco_round,5_2_detail.odb,5_2_eco1,5_2_eco1.odb) && \
+	    $(call eco_round,5_2_eco1.odb,5_2_eco2,5_2_route.odb) && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco
