@@ -187,7 +187,7 @@ proc eco_shift_cell {block inst step} {
     set places [dict create]
     set held {}
     foreach other [$block getInsts] {
-        if {[$other getPlacementStatus] ne "PLACED"} continue
+        if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
         set other_box [$other getBBox]
         if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
             && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach} {
@@ -197,10 +197,15 @@ proc eco_shift_cell {block inst step} {
             lappend held $other
         }
     }
+    # Tree buffers can be firm; the cell keeps its status at the new site.
+    set status [$inst getPlacementStatus]
     lassign [$inst getLocation] x y
+    dict set places $inst [list $x $y]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + $step * $site}] $y
     detailed_placement
     foreach other $held { $other setPlacementStatus PLACED }
+    $inst setPlacementStatus $status
     set moved {}
     dict for {other place} $places {
         if {[$other getLocation] ne $place} { lappend moved $other }
@@ -235,10 +240,14 @@ proc route_eco {block route_args} {
             if {$inst eq "NULL"} {
                 error "DRT-1231 names a pin of $name, which is no cell of the design."
             }
+            # The legalizer can put the cell back on its own site; it then tries one more site.
             set count [expr {[dict exists $tried $name] ? [dict get $tried $name] : 0}]
-            if {$count >= 4} continue
-            dict set tried $name [incr count]
-            set shifted [eco_shift_cell $block $inst [expr {$count % 2 ? 1 : -1}]]
+            set shifted {}
+            while {[lsearch -exact $shifted $inst] < 0 && $count < 8} {
+                incr count
+                set shifted [eco_shift_cell $block $inst [expr {($count + 1) / 2 * ($count % 2 ? 1 : -1)}]]
+            }
+            dict set tried $name $count
             if {[lsearch -exact $shifted $inst] < 0} continue
             foreach cell $shifted {
                 foreach iterm [$cell getITerms] {
