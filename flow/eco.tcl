@@ -110,18 +110,23 @@ foreach net [$block getNets] {
 }
 utl::info FLW 984 "ECO: $extended nets with wire extensions are routed again."
 
-# A non-leaf clock net whose wire runs below met3 for more than one routing cell (6.9 um) is
-# routed again, on guides moved to met3 and met4 (clock_guides.tcl).
-source [file join [file dirname [info script]] clock_guides.tcl]
-set clock_nets [clock_guides_nonleaf_nets $block]
-set low_clock 0
-foreach net $clock_nets {
-    if {[clock_guides_longest_low_segment $decoder $net] > 6.9 * $dbu} {
-        dict set touched [$net getName] 1
-        incr low_clock
+# With ECO_CLOCK_REROUTE set, a non-leaf clock net whose wire runs below met3 for more than one
+# routing cell (6.9 um) is routed again, on guides moved to met3 and met4 (clock_guides.tcl).
+# The flow leaves it off: in run P4 the router then found no access point on the outputs of
+# seven tree buffers (DRT-1231), and one of them could not move off its site.
+set clock_reroute [expr {[info exists ::env(ECO_CLOCK_REROUTE)] && $::env(ECO_CLOCK_REROUTE)}]
+if {$clock_reroute} {
+    source [file join [file dirname [info script]] clock_guides.tcl]
+    set clock_nets [clock_guides_nonleaf_nets $block]
+    set low_clock 0
+    foreach net $clock_nets {
+        if {[clock_guides_longest_low_segment $decoder $net] > 6.9 * $dbu} {
+            dict set touched [$net getName] 1
+            incr low_clock
+        }
     }
+    utl::info FLW 986 "ECO: $low_clock of [llength $clock_nets] non-leaf clock nets run below met3 and are routed again."
 }
-utl::info FLW 986 "ECO: $low_clock of [llength $clock_nets] non-leaf clock nets run below met3 and are routed again."
 
 set destroyed 0
 foreach name [dict keys $touched] {
@@ -145,7 +150,9 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::en
 # the ratio; diodes wait for the detailed route. Run P3's antenna rounds after detailed routing
 # alone put up to 40 diodes on one net, which then broke the slew limit (5.43 ns at ss).
 repair_antennas -jumper_only -ratio_margin 10
-utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
+if {$clock_reroute} {
+    utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
+}
 
 # DETAILED ROUTE
 # The global route of a routed database reports congestion, and the router refuses guides
