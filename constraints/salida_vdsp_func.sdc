@@ -72,21 +72,24 @@ set fe_outside [at_mean_arrival fe_clk]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 # The scan inputs load only the scan-data pins of the chain heads, through delay chains for
-# shift-mode hold. With scan_en held at 0 those pins select nothing, so the functional mode
-# gives the scan inputs no budget (the shift mode times them at 10 ns from the pin). A 10 ns
-# budget here failed setup by 4.78 ns at ss on the delay chains (run P3).
+# shift-mode hold. With scan_en held at 0 those pins select nothing, and the inputs are static,
+# so the functional mode gives them a 2 ns budget from the mean arrival (the shift mode times
+# them at 10 ns from the pin). The 10 ns shift budget here failed setup by 4.78 ns at ss on the
+# four-cell delay chain of scan_in[3] (run P3).
 # Implementation runs count the scan inputs from the pin, as the shift mode does, so that
-# hold on the chain inputs is repaired against the pin edge.
+# hold on the chain inputs is repaired against the pin edge, and give them no setup budget.
 if {[info exists ::flow_test_free] && $::flow_test_free} {
     set core_scan_clock [list -clock core_clk]
     set fe_scan_clock [list -clock fe_clk]
+    set scan_in_budget 0.0
 } else {
     set core_scan_clock $core_outside
     set fe_scan_clock $fe_outside
+    set scan_in_budget 2.0
 }
-set_input_delay {*}$core_scan_clock -max 0.0 $core_scan_in
+set_input_delay {*}$core_scan_clock -max $scan_in_budget $core_scan_in
 set_input_delay {*}$core_scan_clock -min 0.0 $core_scan_in
-set_input_delay {*}$fe_scan_clock -max 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fe_scan_clock -max $scan_in_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$fe_scan_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -max 10.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out

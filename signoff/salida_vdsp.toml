@@ -31,11 +31,12 @@ sdc = ["constraints/salida_vdsp_shift.sdc"]
 # Ports that the specification budgets only in shift mode (scan, test, clocks and
 # resets) carry the shift-mode output budget in the functional mode as well. The scan
 # inputs reach only scan-data pins, which scan_en = 0 deselects in the functional mode,
-# so they carry no input budget there (see the functional SDC).
+# so they carry a 2 ns input budget there, which their delay chains fit (see the
+# functional SDC).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
