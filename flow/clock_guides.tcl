@@ -80,28 +80,3 @@ proc lift_clock_guides {block nets} {
     return $moved
 }
 
-# The longest wire segment of a net below met3, in database units.
-proc clock_guides_longest_low_segment {decoder net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0 }
-    set longest 0
-    set layer ""
-    set last ""
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set layer [[$decoder getLayer] getName]
-            set last ""
-        } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set layer [[$decoder getLayer] getName]
-        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
-            if {$last ne "" && $layer in {li1 met1 met2}} {
-                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-                set longest [expr {max($longest, $length)}]
-            }
-            set last $point
-        }
-    }
-    return $longest
-}

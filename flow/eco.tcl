@@ -91,68 +91,46 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-# The router misreads a turn whose next point carries a wire extension, and stops with
-# DRT-1010 on a diagonal segment that the database does not hold. Such nets (1,422 of 108,394
-# in run P2) are routed again.
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT_EXT} {
-            dict set touched [$net getName] 1
-            incr extended
-            break
-        }
-    }
-}
-utl::info FLW 984 "ECO: $extended nets with wire extensions are routed again."
-
-# With ECO_CLOCK_REROUTE set, a non-leaf clock net whose wire runs below met3 for more than one
-# routing cell (6.9 um) is routed again, on guides moved to met3 and met4 (clock_guides.tcl).
-# The flow leaves it off: in run P4 the router then found no access point on the outputs of
-# seven tree buffers (DRT-1231), and one of them could not move off its site.
+# With ECO_CLOCK_REROUTE set, the guides of the non-leaf clock nets move to met3 and met4
+# before the detailed route (clock_guides.tcl). The flow leaves it off: it was tried in run P4
+# only while the ECO kept the untouched wires, where the router then found no access point on
+# the outputs of seven tree buffers (DRT-1231).
 set clock_reroute [expr {[info exists ::env(ECO_CLOCK_REROUTE)] && $::env(ECO_CLOCK_REROUTE)}]
 if {$clock_reroute} {
     source [file join [file dirname [info script]] clock_guides.tcl]
     set clock_nets [clock_guides_nonleaf_nets $block]
-    set low_clock 0
-    foreach net $clock_nets {
-        if {[clock_guides_longest_low_segment $decoder $net] > 6.9 * $dbu} {
-            dict set touched [$net getName] 1
-            incr low_clock
-        }
-    }
-    utl::info FLW 986 "ECO: $low_clock of [llength $clock_nets] non-leaf clock nets run below met3 and are routed again."
 }
 
+# Every signal wire is removed and the whole design is routed again. Routing only the touched
+# nets stopped the router in run P4 on pins that it found no access point for (DRT-1231) among
+# the kept wires: eight attempts, each moving the cells named, met a new pin every time.
 set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-utl::info FLW 980 "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed."
+utl::info FLW 980 "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets touched; all $destroyed wires removed."
 global_connect
 
-# GUIDES
-# A new global route gives every net fresh guides. The router crashed in its guide processing
-# (genGuides) on the guides that the routed database holds, with or without an incremental
-# global route of the changed nets; with fresh guides it keeps the remaining wires.
+# GUIDES AND ANTENNAS
+# As in the flow's global route and its antenna repair (antenna_repair.tcl), with the report
+# files of this stage.
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion.rpt
-# Layer jumpers on the global route break the long single-layer runs of the new routes into
-# the ratio; diodes wait for the detailed route. Run P3's antenna rounds after detailed routing
-# alone put up to 40 diodes on one net, which then broke the slew limit (5.43 ns at ss).
-repair_antennas -jumper_only -ratio_margin 10
 if {$clock_reroute} {
     utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
 }
+global_connect
+repair_antennas -iterations 5 -ratio_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion_antenna.rpt
+global_connect
+report_placement_check
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_grt_antennas.rpt
 
 # DETAILED ROUTE
 # The global route of a routed database reports congestion, and the router refuses guides

@@ -68,7 +68,7 @@ place: global-place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco.tcl clock_guides.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(FLOW_ROOT)/flow/final_names.tcl
 
 cts: place
@@ -87,11 +87,9 @@ route: grt
 eco_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
 
-# The second round repairs what the first round's new wires and antenna diodes brought.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_detail.odb,5_2_eco1,5_2_eco1.odb) && \
-	    $(call eco_round,5_2_eco1.odb,5_2_eco2,5_2_route.odb) && \
+	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_route.odb) && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: eco
