@@ -117,20 +117,15 @@ utl::info FLW 980 "ECO: $changed_cells cells new, resized or moved; [dict size $
 global_connect
 
 # GUIDES AND ANTENNAS
-# As in the flow's global route and its antenna repair (antenna_repair.tcl), with the report
-# files of this stage.
+# Layer jumpers on the global route break long single-layer runs; the diodes that the flow
+# already placed stay, and the antenna rounds after the detailed route add the rest. The
+# flow's diode repair on this global route (five rounds) stalled in P4: its fourth round's
+# incremental reroute ran for over 30 minutes in the global router's maze routing.
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion.rpt
 if {$clock_reroute} {
     utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
 }
-global_connect
-repair_antennas -iterations 5 -ratio_margin 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion_antenna.rpt
-global_connect
-report_placement_check
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_grt_antennas.rpt
+repair_antennas -jumper_only -ratio_margin 30
 
 # DETAILED ROUTE
 # The global route of a routed database reports congestion, and the router refuses guides
