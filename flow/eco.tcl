@@ -28,8 +28,8 @@ proc report_placement_check {} {
 }
 
 # SNAPSHOT
-# Each net's pins and each cell's master and place, so that only wires that an edit touched
-# are removed afterwards.
+# Each net's pins and each cell's master and place, so that the log counts what the repairs
+# changed.
 proc net_signature {net} {
     return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
@@ -48,48 +48,42 @@ foreach inst [$block getInsts] {
     dict set cell_before [$inst getName] [cell_signature $inst]
 }
 
-# REPAIR ON EXTRACTED PARASITICS
-# Routed wire and the antenna diodes add load that the estimates did not hold. Buffers are
-# kept and pins are not swapped, so that every changed net shows in its pin list.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+# CLOCK PADDING
+# Padding cells that the routed tree no longer needs are taken out (clock_rebalance.tcl).
+source [file join [file dirname [info script]] clock_rebalance.tcl]
+clock_rebalance $block
 
-# Unchanged cells are locked, so that only new and resized ones move. Antenna diodes stay
-# free, because the router's repair drops them into the padding of their neighbours.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cell_before $name]} continue
-    if {[dict get $cell_before $name] ne [cell_signature $inst]} continue
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+# TIMING REPAIR ON EXTRACTED PARASITICS
+# Sizing only, with the hold buffers. A net that the repair creates carries no parasitics
+# here, because the resizer estimates none after read_spef: run P4's ECO sized a clkbuf_1
+# for a 1.06 mm net this way (wire38803, 234.7 fF, setup -1.79 ns at sign-off). Buffering
+# for slew, capacitance and setup therefore waits for the new global route below.
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 report_placement_check
 
-# WIRES OF CHANGED NETS
-set changed_cells 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} continue
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+# CHANGED CELLS AND NETS
+proc eco_changes {block cell_before net_before} {
+    set changed_cells 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} continue
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+        }
     }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
-        dict set touched $name 1
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
+            dict set touched $name 1
+        }
     }
+    return "$changed_cells cells new, resized or moved; [dict size $touched] nets touched"
 }
 # With ECO_CLOCK_REROUTE set, the guides of the non-leaf clock nets move to met3 and met4
 # before the detailed route (clock_guides.tcl). The flow leaves it off: it was tried in run P4
@@ -113,7 +107,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-utl::info FLW 980 "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets touched; all $destroyed wires removed."
+utl::info FLW 980 "ECO on extracted parasitics: [eco_changes $block $cell_before $net_before]; all $destroyed wires removed."
 global_connect
 
 # GUIDES AND ANTENNAS
@@ -122,6 +116,33 @@ global_connect
 # flow's diode repair on this global route (five rounds) stalled in P4: its fourth round's
 # incremental reroute ran for over 30 minutes in the global router's maze routing.
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion.rpt
+
+# REPAIR ON THE NEW GLOBAL ROUTE
+# Slew, capacitance and setup are repaired on the parasitics of the route that the detailed
+# router will follow, so that every new buffer sees the wire it drives; each step routes its
+# changed nets again, as the flow's stage after global routing does. The margins leave room
+# for the antenna diodes of the rounds after the detailed route and for the kit's maximum RC.
+proc eco_incremental_place {name} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion_$name.rpt
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco_incremental_place design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+eco_incremental_place timing
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
+report_placement_check
+utl::info FLW 989 "ECO after the repair on the global route: [eco_changes $block $cell_before $net_before]."
 if {$clock_reroute} {
     utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
 }

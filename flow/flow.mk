@@ -68,7 +68,7 @@ place: global-place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco.tcl clock_guides.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(FLOW_ROOT)/flow/final_names.tcl
 
 cts: place
