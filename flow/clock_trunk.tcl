@@ -280,7 +280,7 @@ utl::info FLW 971 "$level_count clock buffers stand in for missing gate levels; 
 
 # LEAF BUFFERS
 # Each register net is split into groups that one clkbuf_16 drives within about 0.4 ns.
-set leaf_limit 0.15 ;# pF
+set leaf_limit 0.13 ;# pF, run P4: 150.5 ps of clock-pin slew at tt on u_bank5's skid registers at 0.15
 set leaf_count 0
 foreach net $register_nets {
     foreach group [clock_partition [clock_loads $net] $leaf_limit] {
@@ -307,50 +307,41 @@ foreach coarse_pin [clock_loads $port_net] {
 utl::info FLW 975 "$clone_count gate and level clones."
 
 # TRUNK
-# Regional clkbuf_16 drivers stand among the coarse gates, and clkbuf_16 entry buffers at the
-# channel mouth drive them, several in parallel so that each entry net stays within its limit.
-# A region too far for one entry net gets repeaters toward the entry, about every millimetre.
-# Few loaded stages are faster here than many light ones, because each stage costs about 0.2 ns
-# on its own and met3 adds little resistance.
+# Regional clkbuf_16 drivers stand among the coarse gates, each driving one group of them within
+# the local limit. Each regional driver then gets its own chain of repeaters to the channel mouth,
+# evenly spaced and no segment longer than the segment limit, so that a region 2.5 mm away sees
+# two stages before its driver. Run P4's trunk grew levels instead (regional groups of regional
+# drivers, and repeaters placed by load): the bottom-row banks met five clkbuf_16 stages between
+# the root and their coarse gates, one of them 0.17 mm from the stage before it, and ended latest
+# (4.88 ns at the slow corner on the routed wires, before padding). Each chain's head stands at
+# the mouth, and one root buffer there drives the heads, so that the port's channel wire sees one
+# load. A segment of 1.2 mm of met3 with a clkbuf_16 at its end is about 0.27 pF.
 source [file join [file dirname [info script]] clock_root.tcl]
 lassign $::clock_entry_xy entry_x entry_y
-set ::clock_trunk_limit 0.3 ;# pF, about 0.55 ns for a clkbuf_16
-set local_limit 0.3
-set entry_limit 0.3
-set entry_buffers 14
+set local_limit 0.3 ;# pF
+set segment_um 1200.0
 set trunk_count 0
-for {set level 0} {$level < 4} {incr level} {
-    foreach group [clock_partition [clock_loads $port_net] $local_limit] {
-        clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 [clock_centroid $group] $group
-        incr trunk_count
-    }
-    for {set round 0} {$round < 4} {incr round} {
-        set far {}
-        foreach iterm [clock_loads $port_net] {
-            if {[clock_group_cap [list $iterm] $::clock_entry_xy] > $entry_limit} { lappend far $iterm }
-        }
-        if {[llength $far] == 0} break
-        # Repeaters as far toward the entry as the trunk limit allows.
-        foreach group [clock_partition $far $::clock_trunk_limit] {
-            lassign [clock_centroid $group] x y
-            for {set f 0.9} {$f > 0.05} {set f [expr {$f - 0.05}]} {
-                set at [list [expr {$x + $f * ($entry_x - $x)}] [expr {$y + $f * ($entry_y - $y)}]]
-                if {[clock_group_cap $group $at] <= $::clock_trunk_limit} break
-            }
-            clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 $at $group
-            incr trunk_count
-        }
-    }
-    set groups [clock_partition [clock_loads $port_net] $entry_limit $::clock_entry_xy]
-    if {[llength $groups] <= $entry_buffers} break
+foreach group [clock_partition [clock_loads $port_net] $local_limit] {
+    clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 [clock_centroid $group] $group
+    incr trunk_count
 }
 set entry_count 0
-foreach group $groups {
-    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy $group
+foreach regional [clock_loads $port_net] {
+    lassign [clock_pin_xy $regional] x y
+    set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
+    set stages [expr {max(1, int(ceil($distance / $segment_um)))}]
+    set head [list $regional]
+    for {set k 1} {$k < $stages} {incr k} {
+        set f [expr {double($k) / $stages}]
+        set at [list [expr {$x + $f * ($entry_x - $x)}] [expr {$y + $f * ($entry_y - $y)}]]
+        set repeater [clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 $at $head]
+        set head [list [$repeater findITerm A]]
+        incr trunk_count
+    }
+    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy $head
     incr entry_count
 }
-# One clkbuf_16 in front of the parallel entry buffers keeps the port's channel wire at one load.
 if {$entry_count > 1} {
     clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy [clock_loads $port_net]
 }
-utl::info FLW 974 "Clock trunk: $entry_count entry buffers and $trunk_count trunk buffers in [expr {$level + 1}] levels."
+utl::info FLW 974 "Clock trunk: $entry_count chain heads and $trunk_count regional drivers and repeaters."

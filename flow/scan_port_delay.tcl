@@ -38,12 +38,23 @@ foreach port_name {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
         set net [[$port_buffer findITerm X] getNet]
         lassign [$port_buffer getLocation] x y
         set name "port_delay_[string map {[ _ ] {}} $port_name]_$added"
+        set before [lmap cell [get_cells -quiet port_delay_*] {get_full_name $cell}]
         insert_buffer -net [$net getName] -buffer_cell $delay_cell \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name $name -net_name ${name}_in
         # The flow times these inputs at the functional period, so setup repair would size
         # the chain down again (run P1: one became a buf_12, -5.56 ns of shift-mode hold).
-        set_dont_touch [get_cells $name]
+        # insert_buffer appends a number to the name that it is given (runs P3 and P4 held
+        # none of these cells), so the new cell is found by what it adds.
+        set new_cells [lmap cell [get_cells -quiet port_delay_*] {
+            set cell_name [get_full_name $cell]
+            if {$cell_name in $before} continue
+            set cell_name
+        }]
+        if {[llength $new_cells] != 1} {
+            utl::error FLW 953 "$port_name: [llength $new_cells] new delay cells found after insert_buffer, one expected."
+        }
+        set_dont_touch [get_cells [lindex $new_cells 0]]
         estimate_parasitics -placement
         incr added
     }
