@@ -314,8 +314,7 @@ utl::info FLW 975 "$clone_count gate and level clones."
 # drivers, and repeaters placed by load): the bottom-row banks met five clkbuf_16 stages between
 # the root and their coarse gates, one of them 0.17 mm from the stage before it, and ended latest
 # (4.88 ns at the slow corner on the routed wires, before padding). Each chain's head stands at
-# the mouth, and one root buffer there drives the heads, so that the port's channel wire sees one
-# load. A segment of 1.2 mm of met3 with a clkbuf_16 at its end is about 0.27 pF.
+# the mouth, where the root buffers drive the heads. A segment of 1.2 mm of met3 with a clkbuf_16 at its end is about 0.27 pF.
 source [file join [file dirname [info script]] clock_root.tcl]
 lassign $::clock_entry_xy entry_x entry_y
 set local_limit 0.3 ;# pF
@@ -341,7 +340,15 @@ foreach regional [clock_loads $port_net] {
     clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy $head
     incr entry_count
 }
-if {$entry_count > 1} {
-    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy [clock_loads $port_net]
+# Two root buffers in parallel at the mouth share the heads, each within about 0.1 pF; one root
+# for all 27 heads of a trial on P4's placement took 0.68 ns behind the port at placement
+# parasitics. Both stand at the end of the port's one channel wire.
+set heads [clock_loads $port_net]
+if {[llength $heads] > 1} {
+    set half [expr {([llength $heads] + 1) / 2}]
+    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy [lrange $heads 0 [expr {$half - 1}]]
+    if {[llength $heads] > $half} {
+        clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy [lrange $heads $half end]
+    }
 }
 utl::info FLW 974 "Clock trunk: $entry_count chain heads and $trunk_count regional drivers and repeaters."
