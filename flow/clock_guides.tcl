@@ -46,7 +46,9 @@ proc lift_clock_guides {block nets} {
             set via [$guide getViaLayer]
             set via_name [expr {$via eq "NULL" ? $layer : [$via getName]}]
             if {![dict exists $lift $layer] && ![dict exists $lift $via_name]} continue
-            if {$layer eq "li1"} continue
+            # A via guide down to li1 is a pin's access and stays; lifting its upper layer would
+            # join li1 to met3, which the antenna repair rejects (ANT-0015, P4 routed database).
+            if {$layer eq "li1" || $via_name eq "li1"} continue
             set new_layer [expr {[dict exists $lift $layer] ? [dict get $lift $layer] : $layer}]
             set new_via [expr {[dict exists $lift $via_name] ? [dict get $lift $via_name] : $via_name}]
             set copy [odb::dbGuide_create $net [$tech findLayer $new_layer] [$tech findLayer $new_via] [$guide getBox] 0]
