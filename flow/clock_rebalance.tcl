@@ -7,14 +7,17 @@
 # as far as the branch stays within the tolerance of it and its earliest sink within the skew
 # budget. A pad above a clk0 pin but not above all of that macro's read-data and skid registers
 # goes only while each register outside it keeps its lead on clk0 (the read rule, as
-# scripts/check_clock_tree.tcl measures it): 0.15 ns at the slow corner and 0.07 ns at the fast.
+# scripts/check_clock_tree.tcl measures it): 0.15 ns at the slow corner and 0.10 ns at the fast.
 # Sourced by eco.tcl after read_spef at both corners. The latest arrival over the corners is the
 # slow corner's; the earliest is the fast corner's with the early derate, which times 1.05/0.95
 # gives the fast corner's late figure that the read rule is checked on.
 set ::rebalance_tolerance 0.05 ;# ns below the target that a branch's latest sink may end
 set ::rebalance_skew 0.6 ;# ns, earliest sink below the target at most
 set ::rebalance_lead_slow 0.15 ;# ns
-set ::rebalance_lead_fast 0.07 ;# ns
+# The fast figure keeps 0.05 ns over the rule: in run P5 a lead estimated at 0.07 ns or more on
+# the ECO's extraction read 0.024 ns on the final layout's (u_bank5's clk0 and its skid_q[4] on
+# different branches from the root).
+set ::rebalance_lead_fast 0.10 ;# ns
 set ::rebalance_fast_late [expr {1.05 / 0.95}]
 
 proc rebalance_is_node {inst} {
