@@ -121,7 +121,9 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::en
 # Slew, capacitance and setup are repaired on the parasitics of the route that the detailed
 # router will follow, so that every new buffer sees the wire it drives; each step routes its
 # changed nets again, as the flow's stage after global routing does. The margins leave room
-# for the antenna diodes of the rounds after the detailed route and for the kit's maximum RC.
+# for the antenna diodes of the rounds after the detailed route and for the kit's maximum RC:
+# with 20% on slew, run P5 ended with nets up to 1.03 ns against the 0.75 ns limit at sign-off
+# (scan_out[3], a buf_16 driving 2.1 mm), and 14 other nets between 0.75 and 0.87 ns.
 proc eco_incremental_place {name} {
     global_route -start_incremental
     detailed_placement
@@ -131,7 +133,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 25 -verbose
 eco_incremental_place design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
