@@ -85,11 +85,13 @@ proc eco_changes {block cell_before net_before} {
     }
     return "$changed_cells cells new, resized or moved; [dict size $touched] nets touched"
 }
-# With ECO_CLOCK_REROUTE set, the guides of the non-leaf clock nets move to met3 and met4
-# before the detailed route (clock_guides.tcl). The flow leaves it off: it was tried in run P4
-# only while the ECO kept the untouched wires, where the router then found no access point on
-# the outputs of seven tree buffers (DRT-1231).
-set clock_reroute [expr {[info exists ::env(ECO_CLOCK_REROUTE)] && $::env(ECO_CLOCK_REROUTE)}]
+# The guides of the non-leaf clock nets move to met3 and met4 before the detailed route
+# (clock_guides.tcl), because the global router leaves them on met1 and met2 as well. In a trial
+# of this full-reroute stage on P4's routed database the detailed route converged to 0 markers
+# with the guides of 882 clock nets moved and met no pin without an access point; in run P4's
+# partial-reroute ECO it had stopped on seven tree-buffer outputs (DRT-1231). ECO_CLOCK_REROUTE=0
+# turns the move off for trials; the stage record does not see the variable.
+set clock_reroute [expr {![info exists ::env(ECO_CLOCK_REROUTE)] || $::env(ECO_CLOCK_REROUTE)}]
 if {$clock_reroute} {
     source [file join [file dirname [info script]] clock_guides.tcl]
     set clock_nets [clock_guides_nonleaf_nets $block]
