@@ -40,15 +40,20 @@ proc lift_clock_guides {block nets} {
             set box [$guide getBox]
             set tile [expr {min($tile, [$box dx], [$box dy])}]
         }
-        set cells {}
+        set climbs {}
         foreach guide $guides {
             set layer [[$guide getLayer] getName]
             set via [$guide getViaLayer]
             set via_name [expr {$via eq "NULL" ? $layer : [$via getName]}]
             if {![dict exists $lift $layer] && ![dict exists $lift $via_name]} continue
-            # A via guide down to li1 is a pin's access and stays; lifting its upper layer would
-            # join li1 to met3, which the antenna repair rejects (ANT-0015, P4 routed database).
-            if {$layer eq "li1" || $via_name eq "li1"} continue
+            # A guide on li1 or down to it stays, and its routing cell gets the climb to met3:
+            # lifting its upper layer joined li1 to met3, which the antenna repair rejects
+            # (ANT-0015, P4's routed database), and keeping it alone left it apart from the
+            # lifted guides beside it (DRT-0218 on clock_trunk_790_clock in run P6).
+            if {$layer eq "li1" || $via_name eq "li1"} {
+                lappend climbs [$guide getBox]
+                continue
+            }
             set new_layer [expr {[dict exists $lift $layer] ? [dict get $lift $layer] : $layer}]
             set new_via [expr {[dict exists $lift $via_name] ? [dict get $lift $via_name] : $via_name}]
             set copy [odb::dbGuide_create $net [$tech findLayer $new_layer] [$tech findLayer $new_via] [$guide getBox] 0]
@@ -70,7 +75,9 @@ proc lift_clock_guides {block nets} {
             lassign $pin x y
             set x0 [expr {$x / $tile * $tile}]
             set y0 [expr {$y / $tile * $tile}]
-            set cell [odb::new_Rect $x0 $y0 [expr {$x0 + $tile}] [expr {$y0 + $tile}]]
+            lappend climbs [odb::new_Rect $x0 $y0 [expr {$x0 + $tile}] [expr {$y0 + $tile}]]
+        }
+        foreach cell $climbs {
             for {set i 0} {$i < 3} {incr i} {
                 set from [$tech findLayer [lindex $stack $i]]
                 set to [$tech findLayer [lindex $stack [expr {$i + 1}]]]
