@@ -158,4 +158,15 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - as P4
      - 45.0%
 
-Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst`` and ``pass4.rst``. T8 is ``.ci/run`` on a clean clone of b8ce1eb with an empty HOME, run at low priority beside the P4 flow, which passed in 46 minutes; the commits after it change only the ECO stage and the records. An earlier CI run on 1ffd627 failed in its early sign-off run on the scan inputs' zero functional budget (``sdc``), which b8ce1eb fixed. T7 is ``.ci/run`` on a clean clone of 7262cfc with an empty HOME, which passed in 42 minutes; the commits after it change only the ECO stage and the records. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
+   * - P5
+     - a1c4cae (RTL), 1ffd627 (flow to detailed routing, P4's), 974c9b6 (ECO and final stages)
+     - GDS and a whole sign-off run
+     - +0.13 (sign-off, extracted, register paths); -0.015 on the scan_out[0] budget
+     - -0.015 (1 endpoint)
+     - +0.06 (func, ff); -0.60 (shift, dm_ready)
+     - 0 (P4's global route)
+     - 0 router markers after the ECO stage; 0 antenna nets; DRC and LVS clean
+     - 95,401 synthesized, 0.8153 mm2 after routing
+     - 45.0% placed, 46.2% final
+
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst`` and ``pass5.rst``. P5 is the ECO and final stages of commit 974c9b6 on P4's detailed route. T8 is ``.ci/run`` on a clean clone of b8ce1eb with an empty HOME, run at low priority beside the P4 flow, which passed in 46 minutes; the commits after it change only the ECO stage and the records. An earlier CI run on 1ffd627 failed in its early sign-off run on the scan inputs' zero functional budget (``sdc``), which b8ce1eb fixed. T7 is ``.ci/run`` on a clean clone of 7262cfc with an empty HOME, which passed in 42 minutes; the commits after it change only the ECO stage and the records. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
