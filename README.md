@@ -47,9 +47,9 @@ Closed:
 RTL freeze: the RTL of commit a1c4cae is frozen. The open items below are taken on in the constraints and the layout. A later RTL change needs a reason from a report, a review or a failing test. The frozen outline is the macro-row outline: the core is 5 x 683.10 + 4 x 20 = 3495.54 um wide, the 1.5:1 aspect makes it 2320.16 um tall (8.110 mm2, die 3515.78 x 2341.92 um, 8.234 mm2 with the 10 um ring), and utilization is 45.1% placed. The 45% rule alone would give a core of 7.725 mm2, which cannot hold the macro rows.
 
 Open (signoff/pending, runs/pass6.rst):
-- Clock tree: 4.60 ns insertion and 0.733 ns skew against 3.5 and 0.7 ns at ss. In P6's sign-off paths the port and its root buffer take 1.03 ns, one to three ``clkbuf_16`` chain stages 0.4 to 0.6 ns each, and the coarse gate, fine gate and leaf buffer 0.76 to 1.2 ns; the macros' clk0 pins, fed after their read-data registers, are the latest sinks.
+- Clock tree: 4.60 ns insertion and 0.733 ns skew against 3.5 and 0.7 ns at ss. In P6's sign-off paths the port and its root buffer take 1.03 ns, one to three `clkbuf_16` chain stages 0.4 to 0.6 ns each, and the coarse gate, fine gate and leaf buffer 0.76 to 1.2 ns; the macros' clk0 pins, fed after their read-data registers, are the latest sinks.
 - Non-leaf clock wires: the global router puts tree nets on met1 and met2 although the flow gives clock nets met3 and met4. The ECO now moves their guides to met3 and met4, which took the wire below met3 from 11.7 mm (P5) to 4.9 mm; 2.8 mm of the rest lies on 22 nets that the antenna rounds route again on guides that are not moved. The clock-layer fault cannot show its catch while the clean layout fails that check.
-- Shift hold at dm_ready: -0.21 ns at every corner (P5: -0.60 ns). dm_ready's functional budget of 5.3 ns from the mean arrival and its shift-mode hold from the pin leave its paths about 0.2 ns too little window at this insertion delay; the repair stops on setup (RSZ-0064).
+- Shift hold at dm_ready: -0.21 ns at every corner (P5: -0.60 ns). dm_ready's functional budget of 5.3 ns from the mean arrival and its shift-mode hold from the pin leave its paths about 0.2 ns too little window at this insertion delay; the hold repair stops short of it (RSZ-0064), because more delay would break functional setup.
 - Electrical: 179 slew pins at ss on about twelve long nets and their diodes; the ECO repairs with a 30% slew margin on the global route's estimate, and the routed, diode-loaded nets still reach up to 1.01 ns.
 - Antenna: 2 nets after the ECO's three diode rounds; two further rounds in a trial added a diode to each and left both over.
 - The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them, and the next pass connects each cell before holding it.
