@@ -31,7 +31,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROO
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
 # Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
-LATE_STAGES = cts grt route eco final
+LATE_STAGES = cts grt route eco eco_fix final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (sha256sum $(2); \
@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts grt route eco final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-fix final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -68,8 +68,9 @@ place: global-place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
-FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(FLOW_ROOT)/flow/final_names.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_common.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
+ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_common.tcl eco_fix.tcl clock_guides.tcl)
+FINAL_INPUTS = $(FLOW_STAMPS)/eco_fix $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
@@ -83,17 +84,28 @@ route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_detail.odb,$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb)
 
 # One ECO round: extraction at both corners in a session of its own, then repair and reroute.
-# $(1) is the database read, $(2) the round's name, $(3) the database written.
+# $(1) is the database read, $(2) the round's name, $(3) the database written, $(4) the script.
 eco_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(4) RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
 
 eco: route
-	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_route.odb) && \
+	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
+	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_eco.odb,eco.tcl))
+
+# The post-route fixes on the ECO's routed database write the 5_2_route.odb that fill takes.
+eco-fix: eco
+	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_route.odb,eco_fix.tcl) && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: eco
-	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+# The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
+# maximum and minimum RC, and its cut resistances): the project's clock checks read these, since
+# the final report's SPEF (the flow's nominal rules, no cut resistance) put run P6's latest
+# clock pin 0.23 ns earlier than the ECO's own extraction did.
+final: eco-fix
+	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final_slow.spef,rm -f $(FLOW_RESULTS)/6_final_slow.spef && \
+	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_final_extract ECO_INPUT=6_final.odb ECO_STEM=6_final)
 
 ci-flow: global-place
 	CI_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -threads 8 -exit $(FLOW_ROOT)/flow/ci_check.tcl

@@ -1,0 +1,201 @@
+# ECO PROCEDURES
+# Shared by the ECO stage (eco.tcl) and the post-route fixes (eco_fix.tcl): snapshots of cells
+# and nets, the count of what changed, the detailed route with its recovery from pins without
+# access points, and the legalization of new cells around locked routed cells.
+
+# A failed placement check is reported, not fatal: the layout checks judge padding at sign-off.
+proc report_placement_check {} {
+    if {[catch {check_placement -verbose} message]} {
+        utl::warn FLW 983 "ECO placement check: $message"
+    }
+}
+
+# SNAPSHOT
+# Each net's pins and each cell's master and place, so that the log counts what the repairs
+# changed.
+proc net_signature {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+proc cell_signature {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_snapshot {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [net_signature $net]
+    }
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [cell_signature $inst]
+    }
+    return [list $cells $nets]
+}
+
+
+# CHANGED CELLS AND NETS
+# The names of the signal nets on new, resized or moved cells and of the nets whose pins changed,
+# and the number of such cells.
+proc eco_touched {block cell_before net_before} {
+    set changed_cells 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} continue
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
+            dict set touched $name 1
+        }
+    }
+    return [list $changed_cells [dict keys $touched]]
+}
+
+proc eco_changes {block cell_before net_before} {
+    lassign [eco_touched $block $cell_before $net_before] changed_cells touched
+    return "$changed_cells cells new, resized or moved; [llength $touched] nets touched"
+}
+
+# DETAILED ROUTE
+# The global route of a routed database reports congestion, and the router refuses guides
+# marked congested (DRT-0352) once the antenna repair has routed its diodes. The marks are
+# taken off before each pass, and the detailed router resolves the crowding itself.
+proc clear_congested_guides {block} {
+    set cleared 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cleared
+        }
+    }
+    utl::info FLW 985 "ECO: $cleared congested guides unmarked."
+}
+
+# A pin that the router finds no access point for stops it (DRT-1231). The pin is named only in
+# the log. Its cell moves by one site, alternately right and left, and is legalized with the
+# cells within 20 um free to make room and every other cell locked; the wires of the nets on
+# every cell that moved are removed, and the router starts again.
+proc eco_find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    return $inst
+}
+
+# Returns the cells that moved.
+proc eco_shift_cell {block inst step} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {20 * $dbu}]
+    set site [[[$inst getMaster] getSite] getWidth]
+    set box [$inst getBBox]
+    set places [dict create]
+    set held {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
+            && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach} {
+            dict set places $other [$other getLocation]
+        } else {
+            $other setPlacementStatus LOCKED
+            lappend held $other
+        }
+    }
+    # Tree buffers can be firm; the cell keeps its status at the new site.
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    dict set places $inst [list $x $y]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $step * $site}] $y
+    detailed_placement
+    foreach other $held { $other setPlacementStatus PLACED }
+    $inst setPlacementStatus $status
+    set moved {}
+    dict for {other place} $places {
+        if {[$other getLocation] ne $place} { lappend moved $other }
+    }
+    return $moved
+}
+
+proc route_eco {block route_args} {
+    set tried [dict create]
+    set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    set seen [file size $log_name]
+    for {set attempt 1} {1} {incr attempt} {
+        clear_congested_guides $block
+        if {![catch {detailed_route {*}$route_args} message]} return
+        if {![string match *DRT-1231* $message] || $attempt >= 8} {
+            error $message
+        }
+        after 2000
+        # Only the lines of this attempt.
+        set log [open $log_name]
+        seek $log $seen
+        set text [read $log]
+        set seen [tell $log]
+        close $log
+        set cells {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            lappend cells [file dirname $pin]
+        }
+        set moved 0
+        foreach name [lsort -unique $cells] {
+            set inst [eco_find_inst $block $name]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names a pin of $name, which is no cell of the design."
+            }
+            # The legalizer can put the cell back on its own site; it then tries one more site.
+            set count [expr {[dict exists $tried $name] ? [dict get $tried $name] : 0}]
+            set shifted {}
+            while {[lsearch -exact $shifted $inst] < 0 && $count < 8} {
+                incr count
+                set shifted [eco_shift_cell $block $inst [expr {($count + 1) / 2 * ($count % 2 ? 1 : -1)}]]
+            }
+            dict set tried $name $count
+            if {[lsearch -exact $shifted $inst] < 0} continue
+            foreach cell $shifted {
+                foreach iterm [$cell getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                }
+            }
+            incr moved
+            utl::warn FLW 988 "ECO: no access point on a pin of $name; it and [expr {[llength $shifted] - 1}] cells beside it moved, and their nets are routed again."
+        }
+        if {$moved == 0} {
+            error "$message, and no cell that it names could move."
+        }
+        global_connect
+    }
+}
+
+# LEGALIZING NEW CELLS
+# Diodes and other new cells are legalized with the padding, every routed cell locked, before the
+# router joins them. A routed diode that moved would leave its wire behind (DRT-0206).
+proc legalize_new_cells {block before} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}

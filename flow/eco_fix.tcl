@@ -1,0 +1,415 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+# Routing layers, cuts and padding as in the global route.
+source [file join [file dirname [info script]] global_route.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] clock_guides.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# POST-ROUTE FIXES
+# The ECO stage repairs slew, capacitance and setup on the global route's parasitics and then
+# routes in detail; the antenna diodes and the detailed router's own layer choice come after.
+# In run P6 that left, at sign-off: 179 slew pins over the limit on ten nets that the router
+# laid on met1 and met2 (scan_out[4]: 1,170 um of met1 and 802 um of met2, 0.94 ns), the shift
+# hold of dm_ready at u_stream_out/free_entries[2] (-0.21 ns, with 0.90 ns of functional setup
+# slack on that pin), two antenna nets whose diodes joined above the violating layer, and
+# 0.733 ns of clock skew. This stage reads the routed wires' parasitics (eco_extract.tcl, run
+# on the same database in a session of its own) and mends each item in place: repeaters on the
+# nets over the slew limit, padding in front of the earliest leaf buffers, hold repair, and a
+# buffer with a larger input gate in front of each pin that is still over the antenna ratio.
+# Only the nets that these edits touch are routed again.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set clock_nets [clock_guides_nonleaf_nets $block]
+set ::fix_count 0
+
+proc fix_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# The timing pin of an instance terminal.
+proc fix_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 956 "ECO fix: pin $name found [llength $pin] times."
+    }
+    return $pin
+}
+
+# A buffer in front of the given loads (timing pins), or of the whole net when none are given.
+# insert_buffer appends a number to the name that it is given, and puts the cell in the
+# hierarchy of the loads, so the new cell is found as the driver of a load afterwards: of the
+# first load pin given, or else of the net's first load.
+proc fix_insert {net_name cell xy prefix {load_pins {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set name "${prefix}_$::fix_count"
+    incr ::fix_count
+    if {[llength $load_pins] > 0} {
+        set probe [sta::sta_to_db_pin [lindex $load_pins 0]]
+    } else {
+        set net [sta::sta_to_db_net [get_nets $net_name]]
+        set loads [$net getBTerms]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set probe [lindex $loads 0]
+    }
+    set args [list -net $net_name -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double([lindex $xy 0]) / $dbu}] [expr {double([lindex $xy 1]) / $dbu}]]]
+    if {[llength $load_pins] > 0} { lappend args -load_pins $load_pins }
+    insert_buffer {*}$args
+    set driver [[$probe getNet] getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cell || [string first $name [$inst getName]] < 0} {
+        utl::error FLW 954 "ECO fix: no new $cell named $name drives the loads after inserting it on $net_name."
+    }
+    return $inst
+}
+
+# Rerouting of the touched nets: the global route is started incrementally before the edits,
+# new and resized cells are legalized around locked routed cells, the touched nets lose their
+# wires, the global route ends, the guides of touched non-leaf clock nets move to met3 and met4,
+# and the detailed router routes what has no wires.
+proc fix_reroute {block edits route_args label} {
+    global_route -start_incremental
+    lassign [eco_snapshot $block] cell_before net_before
+    set edited [uplevel #0 $edits]
+    set before [dict create]
+    dict for {name signature} $cell_before { dict set before $name 1 }
+    legalize_new_cells $block $before
+    lassign [eco_touched $block $cell_before $net_before] changed touched
+    set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
+    set clock_touched {}
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$name in $clock_names} { lappend clock_touched $net }
+    }
+    global_connect
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion_$label.rpt
+    set lifted [lift_clock_guides $block $clock_touched]
+    utl::info FLW 955 "ECO fix, $label: $edited; $changed cells new, resized or moved, [llength $touched] nets routed again, $lifted guides of [llength $clock_touched] non-leaf clock nets moved to met3 and met4."
+    route_eco $block $route_args
+}
+
+# CLOCK SKEW
+# A leaf buffer whose earliest register is more than the target ahead of the latest clock pin
+# (registers and macro clk0 pins, slow corner) gets clkbuf_8 pads in front of it, about 0.2 ns
+# each at the slow corner. A pad takes over the end of its level net's wire, so its input gate
+# counts for that wire's antenna ratio: with clkbuf_2 pads (0.213 um2) a trial on P6's routed
+# layout left five level nets at ratios of 522 to 641 against 400 on met3; a clkbuf_8 has twice
+# that gate. Run P6 had 3.864 to 4.597 ns at the slow corner, 71 of 5,943
+# registers before 3.9 ns on eight leaf buffers. The target leaves room for the difference
+# between this extraction and the final stage's.
+set skew_target 0.62 ;# ns
+set pad_delay 0.2 ;# ns, one clkbuf_8 driving a leaf buffer at the slow corner
+proc fix_clock_skew {block skew_target pad_delay} {
+    set latest -1e9
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set latest [expr {max($latest, $arrival)}]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set driver_name [get_full_name $driver]
+        if {![string match clock_leaf_* $driver_name]} continue
+        set leaf [file dirname $driver_name]
+        if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] > $arrival} { dict set leaves $leaf $arrival }
+    }
+    set threshold [expr {$latest - $skew_target}]
+    set padded 0
+    set pads 0
+    dict for {leaf earliest} $leaves {
+        if {$earliest >= $threshold} continue
+        set count [expr {int(ceil(($threshold - $earliest) / $pad_delay))}]
+        set inst [$block findInst $leaf]
+        set input [$inst findITerm A]
+        for {set k 0} {$k < $count} {incr k} {
+            set pad [fix_insert [[$input getNet] getName] sky130_fd_sc_hd__clkbuf_8 [fix_xy $input] clock_skew_pad [list [get_pins $leaf/A]]]
+            [[$pad findITerm X] getNet] setSigType CLOCK
+            incr pads
+        }
+        incr padded
+    }
+    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_8" $latest $padded $threshold $pads]
+}
+
+# SLEW
+# A net over the slew limit at the slow corner, with a 10% margin, gets a repeater halfway
+# between its driver and the centroid of its far loads (those beyond half the longest reach),
+# which then drives them. A net with one load gets the repeater halfway along.
+set slew_limit 0.75 ;# ns, the SDC's design limit
+set slew_margin 0.10
+proc fix_slew {block limit margin} {
+    # Nets within the margin of the limit count too: the limit is lowered for the report.
+    set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
+    sta::with_output_to_variable text { report_check_types -max_slew -violators -verbose }
+    set_max_transition $limit [current_design]
+    set nets [dict create]
+    foreach {match pin_name max_slew slew} [regexp -all -inline {Pin (\S+) [\^v](?: \(corner \S+\))?\s+max slew\s+([\d.]+)\s+slew\s+([\d.]+)} $text] {
+        set pin [get_pins -quiet $pin_name]
+        set net [expr {$pin eq "" ? [get_nets -quiet $pin_name] : [get_nets -quiet -of_objects $pin]}]
+        if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+    set repeaters 0
+    foreach name [dict keys $nets] {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        if {[$net getSigType] eq "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set ports [$net getBTerms]
+        if {$driver eq ""} continue
+        lassign [fix_xy $driver] dx dy
+        set reach 0
+        set far {}
+        set points {}
+        foreach iterm $loads {
+            lassign [fix_xy $iterm] x y
+            lappend points [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+        }
+        foreach bterm $ports {
+            set box [$bterm getBBox]
+            lappend points [list $bterm [expr {abs([$box xCenter] - $dx) + abs([$box yCenter] - $dy)}] [$box xCenter] [$box yCenter]]
+        }
+        foreach point $points { set reach [expr {max($reach, [lindex $point 1])}] }
+        set sx 0.0
+        set sy 0.0
+        set far_pins {}
+        set far_port 0
+        foreach point $points {
+            lassign $point term distance x y
+            if {$distance < $reach / 2.0} continue
+            lappend far $term
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            if {[string match *dbBTerm* $term]} { set far_port 1 } else {
+                lappend far_pins [fix_pin $term]
+            }
+        }
+        set cx [expr {$sx / [llength $far]}]
+        set cy [expr {$sy / [llength $far]}]
+        set at [list [expr {round(($dx + $cx) / 2)}] [expr {round(($dy + $cy) / 2)}]]
+        set cell [expr {[llength $far] > 8 ? "sky130_fd_sc_hd__buf_12" : "sky130_fd_sc_hd__buf_8"}]
+        # All loads far, or a port among them: the repeater takes the whole net.
+        if {$far_port || [llength $far] == [llength $points]} {
+            fix_insert [$net getName] $cell $at slew_repeater
+        } else {
+            fix_insert [$net getName] $cell $at slew_repeater $far_pins
+        }
+        incr repeaters
+    }
+    return "[dict size $nets] nets over the slew limit, $repeaters repeaters"
+}
+
+# HOLD AND SETUP
+# Hold is repaired on the extracted parasitics with the flow's margin, after the pads and
+# repeaters. Setup is repaired by sizing only, with the new pads and repeaters held, because a
+# net that a repair creates carries no parasitics here (run P4's ECO sized a clkbuf_1 for a
+# 1.06 mm net this way).
+proc fix_timing {block} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[string match *clock_skew_pad_* [$inst getName]] || [string match *slew_repeater_* [$inst getName]]} {
+            lappend held [get_cells [$inst getName]]
+        }
+    }
+    if {[llength $held] > 0} { set_dont_touch $held }
+    repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+    repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+    if {[llength $held] > 0} { unset_dont_touch $held }
+    return "[llength $held] pads and repeaters held during the timing repair"
+}
+
+# A hold miss that the repair leaves, such as the shift hold of dm_ready, gets delay cells in
+# front of its endpoint. The fast corner binds: the path from the pin shrinks more there than
+# the clock tree, and the cells' slow-corner delay is 2.5 to 2.9 times their fast one, so the
+# functional setup room at the slow corner sets how much hold the fast corner can get (run P6's
+# u_stream_out/free_entries[2]: 0.24 ns needed at ff with the margin, 0.62 ns of room at ss).
+# Among one cell or two in series, the least slow-corner delay that covers the miss at both
+# corners with the margin is taken, within the room less 0.1 ns; where none covers it, the most
+# fast-corner delay within the room. Delays are the cells' Liberty values for a light load
+# (sky130_fd_sc_hd ss_100C_1v60 and ff_n40C_1v95, input slew 0.08 and 0.05 ns).
+set hold_cells {
+    sky130_fd_sc_hd__buf_1 0.136 0.047
+    sky130_fd_sc_hd__dlymetal6s2s_1 0.19 0.075
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.35 0.124
+    sky130_fd_sc_hd__dlygate4sd1_1 0.39 0.133
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.48 0.169
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 0.323
+}
+proc fix_hold_options {hold_cells} {
+    set singles {}
+    foreach {cell slow fast} $hold_cells { lappend singles [list [list $cell] $slow $fast] }
+    set options $singles
+    for {set i 0} {$i < [llength $singles]} {incr i} {
+        for {set j $i} {$j < [llength $singles]} {incr j} {
+            lassign [lindex $singles $i] a slow_a fast_a
+            lassign [lindex $singles $j] b slow_b fast_b
+            lappend options [list [concat $a $b] [expr {$slow_a + $slow_b}] [expr {$fast_a + $fast_b}]]
+        }
+    }
+    return [lsort -real -index 1 $options]
+}
+
+proc fix_hold {block hold_cells margin} {
+    set options [fix_hold_options $hold_cells]
+    set endpoints [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set cells 0
+    set short {}
+    foreach name [dict keys $endpoints] {
+        set pin [get_pins $name]
+        set need [dict create]
+        foreach corner {slow fast} {
+            set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+            dict set need $corner [expr {[llength $paths] ? $margin - [get_property [lindex $paths 0] slack] : 0.0}]
+        }
+        set paths [find_timing_paths -to $pin -path_delay max -corner slow]
+        set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] - 0.1 : 0.0}]
+        set pick ""
+        set best ""
+        foreach option $options {
+            lassign $option names slow fast
+            if {$slow > $room} continue
+            if {$slow >= [dict get $need slow] && $fast >= [dict get $need fast]} { set pick $option; break }
+            if {$best eq "" || $fast > [lindex $best 2]} { set best $option }
+        }
+        if {$pick eq ""} { set pick $best }
+        set left [expr {$pick eq "" ? 0.0 : [lindex $pick 2]}]
+        if {[dict get $need fast] - $left > $margin || [dict get $need slow] - ($pick eq "" ? 0.0 : [lindex $pick 1]) > $margin} {
+            lappend short [format "%s (%.3f and %.3f ns needed at ss and ff with the margin, %.3f ns of setup room)" \
+                $name [dict get $need slow] [dict get $need fast] $room]
+        }
+        foreach cell [lindex $pick 0] {
+            set net [get_nets -of_objects $pin]
+            fix_insert [get_full_name $net] $cell [fix_xy [sta::sta_to_db_pin $pin]] hold_delay [list $pin]
+            incr cells
+        }
+    }
+    foreach item $short { utl::warn FLW 966 "ECO fix: hold at $item stays short." }
+    return "[dict size $endpoints] hold endpoints within $margin ns, $cells delay cells"
+}
+
+proc fix_round_timing {} {
+    global block skew_target pad_delay slew_limit slew_margin hold_cells
+    set skew [fix_clock_skew $block $skew_target $pad_delay]
+    set slew [fix_slew $block $slew_limit $slew_margin]
+    set timing [fix_timing $block]
+    set hold [fix_hold $block $::hold_cells 0.05]
+    return "$skew; $slew; $timing; $hold"
+}
+
+# ANTENNAS
+# A pin still over the ratio after the ECO's diode rounds has its long wire joined to a diode
+# only above the violating layer (run P6: the SCE pin of a clock-gate clone, 575.5 against 400
+# on met1, and a clock gate's GATE pin, 713.5 on met3). A buf_8 beside the pin takes that wire
+# on an input gate 4.7 times the sdlclkp_4 pin's (0.7425 against 0.159 um2 in the cells' LEF),
+# and drives the pin over a short net. A clock pin, or a pin with less than 0.5 ns of setup
+# slack at the slow corner, is left to the diode round that follows.
+set antenna_setup_room 0.5 ;# ns
+proc fix_antenna_pins {report} {
+    set pins {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} { set pin ""; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins [list $net $pin]] < 0} {
+            lappend pins [list $net $pin]
+        }
+    }
+    close $file
+    return $pins
+}
+
+proc fix_round_antennas {} {
+    global block antenna_setup_room
+    set buffered 0
+    set left 0
+    foreach item $::antenna_pins {
+        lassign $item net_name pin_name
+        set net [$block findNet $net_name]
+        set iterm [$block findITerm $pin_name]
+        if {$net eq "NULL" || $iterm eq "NULL" || [$net getSigType] eq "CLOCK"} { incr left; continue }
+        set pin [fix_pin $iterm]
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack < $antenna_setup_room} { incr left; continue }
+        fix_insert $net_name sky130_fd_sc_hd__buf_8 [fix_xy $iterm] antenna_buffer [list $pin]
+        incr buffered
+    }
+    return "$buffered antenna pins buffered, $left left to the diodes"
+}
+
+# RUN
+fix_reroute $block fix_round_timing $route_args timing
+set ::antenna_pins {}
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
+utl::info FLW 957 "ECO fix: $violations nets over the antenna ratio after the timing round."
+if {$violations > 0} {
+    set ::antenna_pins [fix_antenna_pins $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
+    fix_reroute $block fix_round_antennas $route_args antennas
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    utl::info FLW 958 "ECO fix, diode round $round: $violations nets over the antenna ratio."
+    if {$violations == 0} break
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    if {![repair_antennas -ratio_margin 10]} break
+    legalize_new_cells $block $before
+    global_connect
+    # Non-leaf clock nets with new diodes are routed again on lifted guides, as in the ECO.
+    set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getName] in $clock_names} { dict set diode_nets [$net getName] $net }
+        }
+    }
+    set lifted [lift_clock_guides $block [dict values $diode_nets]]
+    utl::info FLW 967 "ECO fix, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
+    route_eco $block $route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
+report_placement_check
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
+
+if {![design_is_routed]} {
+    utl::error FLW 959 "ECO fix: the design has unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
