@@ -19,10 +19,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # hold of dm_ready at u_stream_out/free_entries[2] (-0.21 ns, with 0.90 ns of functional setup
 # slack on that pin), two antenna nets whose diodes joined above the violating layer, and
 # 0.733 ns of clock skew. This stage reads the routed wires' parasitics (eco_extract.tcl, run
-# on the same database in a session of its own) and mends each item in place: repeaters on the
-# nets over the slew limit, padding in front of the earliest leaf buffers, hold repair, and a
-# buffer with a larger input gate in front of each pin that is still over the antenna ratio.
-# Only the nets that these edits touch are routed again.
+# on the same database in a session of its own) and mends each item in place: padding in front
+# of the earliest leaf buffers, repeaters on the nets near or over the slew limit, delay cells
+# in front of hold misses, sizing for setup, and a buffer with a larger input gate in front of
+# each pin that is still over the antenna ratio. Only the nets that these edits touch are routed
+# again. The timing reports at the end read the extraction from before the edits, so the nets
+# routed again carry stale or no parasitics there; the final stage extracts the result.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
 }
@@ -32,7 +34,6 @@ report_check_types -max_slew -max_capacitance
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-set clock_nets [clock_guides_nonleaf_nets $block]
 set ::fix_count 0
 
 proc fix_xy {iterm} {
@@ -115,46 +116,56 @@ proc fix_reroute {block edits route_args label} {
 }
 
 # CLOCK SKEW
-# A leaf buffer whose earliest register is more than the target ahead of the latest clock pin
-# (registers and macro clk0 pins, slow corner) gets clkbuf_8 pads in front of it, about 0.2 ns
-# each at the slow corner. A pad takes over the end of its level net's wire, so its input gate
-# counts for that wire's antenna ratio: with clkbuf_2 pads (0.213 um2) a trial on P6's routed
-# layout left five level nets at ratios of 522 to 641 against 400 on met3; a clkbuf_8 has twice
-# that gate. Run P6 had 3.864 to 4.597 ns at the slow corner, 71 of 5,943
-# registers before 3.9 ns on eight leaf buffers. The target leaves room for the difference
-# between this extraction and the final stage's.
+# A leaf buffer whose earliest sink is more than the target ahead of the latest clock pin
+# (registers and macro clk0 pins, slow corner) gets a clkbuf_16 pad right after it, which takes
+# over the leaf's net: the leaf then drives only the pad, and the pair adds about 0.18 ns at the
+# slow corner. A leaf is padded only where the latest sink below it, its macro's clk0 behind the
+# read-data registers included, stays within the latest clock pin, and only if it drives no
+# read-data or skid register, whose lead on its macro's clk0 the ECO has already set (0.083 ns
+# at ff in the trial, against 0.05 ns). The target leaves room for
+# the nets routed again. Run P6 had 4.02 to 4.83 ns at the slow corner with sign-off's
+# extraction. A first version put clkbuf_8 pads in front of the leaves: its trial rerouted the
+# level nets, counted only the registers on a leaf's own net, and padded the leaf of u_bank5's
+# clk0, which became the latest pin (5.035 ns, skew 0.837 ns).
 set skew_target 0.62 ;# ns
-set pad_delay 0.2 ;# ns, one clkbuf_8 driving a leaf buffer at the slow corner
+set pad_delay 0.18 ;# ns, a clkbuf_16 pad on a leaf net at the slow corner, less the leaf's gain
 proc fix_clock_skew {block skew_target pad_delay} {
     set latest -1e9
-    set leaves [dict create]
+    set early [dict create]
+    set late [dict create]
+    set reads [dict create]
     foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         set latest [expr {max($latest, $arrival)}]
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        if {[llength $driver] != 1} continue
-        set driver_name [get_full_name $driver]
-        if {![string match clock_leaf_* $driver_name]} continue
-        set leaf [file dirname $driver_name]
-        if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] > $arrival} { dict set leaves $leaf $arrival }
+        # Up through delay cells and pads to the leaf buffer.
+        set leaf ""
+        set at $pin
+        for {set step 0} {$step < 4} {incr step} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $at] -filter "direction==output"]
+            if {[llength $driver] != 1} break
+            set cell [file dirname [get_full_name $driver]]
+            if {[string match clock_leaf_* $cell]} { set leaf $cell; break }
+            set at [get_pins -quiet $cell/A]
+            if {[llength $at] != 1} break
+        }
+        if {$leaf eq ""} continue
+        if {[regexp {/(read_data|skid_q)\[} [get_full_name $pin]]} { dict set reads $leaf 1 }
+        if {![dict exists $early $leaf] || [dict get $early $leaf] > $arrival} { dict set early $leaf $arrival }
+        if {![dict exists $late $leaf] || [dict get $late $leaf] < $arrival} { dict set late $leaf $arrival }
     }
     set threshold [expr {$latest - $skew_target}]
     set padded 0
-    set pads 0
-    dict for {leaf earliest} $leaves {
+    set kept 0
+    dict for {leaf earliest} $early {
         if {$earliest >= $threshold} continue
-        set count [expr {int(ceil(($threshold - $earliest) / $pad_delay))}]
-        set inst [$block findInst $leaf]
-        set input [$inst findITerm A]
-        for {set k 0} {$k < $count} {incr k} {
-            set pad [fix_insert [[$input getNet] getName] sky130_fd_sc_hd__clkbuf_8 [fix_xy $input] clock_skew_pad [list [get_pins $leaf/A]]]
-            [[$pad findITerm X] getNet] setSigType CLOCK
-            incr pads
-        }
+        if {[dict get $late $leaf] + $pad_delay > $latest || [dict exists $reads $leaf]} { incr kept; continue }
+        set output [[$block findInst $leaf] findITerm X]
+        set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad]
+        [[$pad findITerm A] getNet] setSigType CLOCK
         incr padded
     }
-    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_8" $latest $padded $threshold $pads]
+    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with a clkbuf_16, %d left for their late sinks" $latest $padded $threshold $kept]
 }
 
 # SLEW
@@ -227,41 +238,41 @@ proc fix_slew {block limit margin} {
     return "[dict size $nets] nets over the slew limit, $repeaters repeaters"
 }
 
-# HOLD AND SETUP
-# Hold is repaired on the extracted parasitics with the flow's margin, after the pads and
-# repeaters. Setup is repaired by sizing only, with the new pads and repeaters held, because a
+# SETUP
+# Setup is repaired by sizing only, with the new pads, repeaters and hold cells held, because a
 # net that a repair creates carries no parasitics here (run P4's ECO sized a clkbuf_1 for a
-# 1.06 mm net this way).
-proc fix_timing {block} {
+# 1.06 mm net this way). The margin covers the rerouted nets, whose parasitics are not known
+# until the final extraction: in a trial the pads' later launch left a scan output 0.06 ns short.
+proc fix_setup {block} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[string match *clock_skew_pad_* [$inst getName]] || [string match *slew_repeater_* [$inst getName]]} {
+        if {[regexp {(clock_skew_pad|slew_repeater|hold_delay)_} [$inst getName]]} {
             lappend held [get_cells [$inst getName]]
         }
     }
     if {[llength $held] > 0} { set_dont_touch $held }
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
-    repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     if {[llength $held] > 0} { unset_dont_touch $held }
-    return "[llength $held] pads and repeaters held during the timing repair"
+    return "[llength $held] pads, repeaters and hold cells held during the setup repair"
 }
 
-# A hold miss that the repair leaves, such as the shift hold of dm_ready, gets delay cells in
-# front of its endpoint. The fast corner binds: the path from the pin shrinks more there than
-# the clock tree, and the cells' slow-corner delay is 2.5 to 2.9 times their fast one, so the
-# functional setup room at the slow corner sets how much hold the fast corner can get (run P6's
-# u_stream_out/free_entries[2]: 0.24 ns needed at ff with the margin, 0.62 ns of room at ss).
-# Among one cell or two in series, the least slow-corner delay that covers the miss at both
-# corners with the margin is taken, within the room less 0.1 ns; where none covers it, the most
-# fast-corner delay within the room. Delays are the cells' Liberty values for a light load
-# (sky130_fd_sc_hd ss_100C_1v60 and ff_n40C_1v95, input slew 0.08 and 0.05 ns).
+# A hold miss, such as the shift hold of dm_ready, gets delay cells in front of its endpoint, so
+# that no other endpoint's path slows down (in a trial, the resizer's hold repair put a
+# dlygate4sd3_1 on dm_ready's shared net, 1.32 ns at ss, and left u_stream_out's free_entries[4]
+# 0.15 ns short of functional setup). The fast corner binds: the path from the pin shrinks more
+# there than the clock tree, and a delay cell costs the slow corner's setup 3.2 to 3.7 times what
+# it gives the fast corner's hold. Among one cell or two in series, the least slow-corner delay
+# that covers the miss at both corners with the margin is taken, within the setup room less
+# 0.1 ns; where none covers it, the most fast-corner delay within the room. The delays are the
+# Liberty tables of sky130_fd_sc_hd at a 5 fF load: at ss_100C_1v60 the slower of rise and fall
+# for a 0.2 ns input slew with the late derate of 1.05, at ff_n40C_1v95 the faster for 0.08 ns
+# with the early derate of 0.95 (a first version read the rise delay alone, and its cells came
+# out up to 0.11 ns slower at ss than it counted). The clkdlybuf4s cells rise and fall alike.
 set hold_cells {
-    sky130_fd_sc_hd__buf_1 0.136 0.047
-    sky130_fd_sc_hd__dlymetal6s2s_1 0.19 0.075
-    sky130_fd_sc_hd__clkdlybuf4s15_1 0.35 0.124
-    sky130_fd_sc_hd__dlygate4sd1_1 0.39 0.133
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.48 0.169
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 0.323
+    sky130_fd_sc_hd__buf_1 0.254 0.068
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.438 0.127
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.572 0.172
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.920 0.290
 }
 proc fix_hold_options {hold_cells} {
     set singles {}
@@ -324,9 +335,9 @@ proc fix_round_timing {} {
     global block skew_target pad_delay slew_limit slew_margin hold_cells
     set skew [fix_clock_skew $block $skew_target $pad_delay]
     set slew [fix_slew $block $slew_limit $slew_margin]
-    set timing [fix_timing $block]
     set hold [fix_hold $block $::hold_cells 0.05]
-    return "$skew; $slew; $timing; $hold"
+    set setup [fix_setup $block]
+    return "$skew; $slew; $hold; $setup"
 }
 
 # ANTENNAS
