@@ -109,7 +109,9 @@ proc fix_reroute {block edits route_args label} {
         if {$name in $clock_names} { lappend clock_touched $net }
     }
     global_connect
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_congestion_$label.rpt
+    # Without a report file: with one, the incremental route wrote its overflow (one routing cell
+    # on u_bank6's net29406 in run P7) to a file with an unreadable name in the working folder.
+    global_route -end_incremental -allow_congestion
     set lifted [lift_clock_guides $block $clock_touched]
     utl::info FLW 955 "ECO fix, $label: $edited; $changed cells new, resized or moved, [llength $touched] nets routed again, $lifted guides of [llength $clock_touched] non-leaf clock nets moved to met3 and met4."
     route_eco $block $route_args
@@ -117,26 +119,31 @@ proc fix_reroute {block edits route_args label} {
 
 # CLOCK SKEW
 # A leaf buffer whose earliest sink is more than the target ahead of the latest clock pin
-# (registers and macro clk0 pins, slow corner) gets a clkbuf_16 pad right after it, which takes
-# over the leaf's net: the leaf then drives only the pad, and the pair adds about 0.18 ns at the
-# slow corner. A leaf is padded only where the latest sink below it, its macro's clk0 behind the
-# read-data registers included, stays within the latest clock pin, and only if it drives no
-# read-data or skid register, whose lead on its macro's clk0 the ECO has already set (0.083 ns
-# at ff in the trial, against 0.05 ns). The target leaves room for
-# the nets routed again. Run P6 had 4.02 to 4.83 ns at the slow corner with sign-off's
-# extraction. A first version put clkbuf_8 pads in front of the leaves: its trial rerouted the
-# level nets, counted only the registers on a leaf's own net, and padded the leaf of u_bank5's
-# clk0, which became the latest pin (5.035 ns, skew 0.837 ns).
+# (registers and macro clk0 pins, slow corner) gets one or two clkbuf_16 pads right after it,
+# each taking over the leaf's net: the leaf then drives only the pad, and each pad adds about
+# 0.18 ns at the slow corner. A leaf is padded only where the latest sink below it, its macro's
+# clk0 behind the read-data registers included, stays within the latest clock pin, and where the
+# read-data and skid registers on it keep 0.3 ns of lead on their macro's clk0 at the slow
+# corner (about 0.1 ns at the fast one, where the project's check asks 0.05 ns). The earliest
+# sinks are such read registers: in run P7's first version of this step, which left their leaves
+# alone, the skew stayed at 0.808 ns (4.053 to 4.861 ns), and a version that took only names
+# with skid_q for skid registers padded u_bank7's skid_valid_q and left it 0.032 ns ahead of its
+# clk0 at ff. An earlier trial put the pads in front of the leaves, which rerouted the level
+# nets, and padded the leaf of u_bank5's clk0, which became the latest pin (5.035 ns).
 set skew_target 0.62 ;# ns
 set pad_delay 0.18 ;# ns, a clkbuf_16 pad on a leaf net at the slow corner, less the leaf's gain
-proc fix_clock_skew {block skew_target pad_delay} {
+set read_lead 0.3 ;# ns at the slow corner
+proc fix_clock_skew {block skew_target pad_delay read_lead} {
     set latest -1e9
     set early [dict create]
     set late [dict create]
     set reads [dict create]
+    set clk0 [dict create]
+    set clk0_leaf [dict create]
     foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set name [get_full_name $pin]
         set latest [expr {max($latest, $arrival)}]
         # Up through delay cells and pads to the leaf buffer.
         set leaf ""
@@ -149,23 +156,51 @@ proc fix_clock_skew {block skew_target pad_delay} {
             set at [get_pins -quiet $cell/A]
             if {[llength $at] != 1} break
         }
+        # The read registers and clk0 of a macro share its prefix, as in check_clock_tree.tcl.
+        if {[string match */clk0 $name]} {
+            set prefix [file dirname [file dirname $name]]
+            dict set clk0 $prefix $arrival
+            dict set clk0_leaf $prefix $leaf
+        } elseif {[regexp {^(.*)/(read_data|skid)} $name -> prefix] && $leaf ne ""} {
+            if {![dict exists $reads $leaf $prefix] || [dict get $reads $leaf $prefix] < $arrival} {
+                dict set reads $leaf $prefix $arrival
+            }
+        }
         if {$leaf eq ""} continue
-        if {[regexp {/(read_data|skid_q)\[} [get_full_name $pin]]} { dict set reads $leaf 1 }
         if {![dict exists $early $leaf] || [dict get $early $leaf] > $arrival} { dict set early $leaf $arrival }
         if {![dict exists $late $leaf] || [dict get $late $leaf] < $arrival} { dict set late $leaf $arrival }
     }
     set threshold [expr {$latest - $skew_target}]
     set padded 0
+    set pads 0
     set kept 0
     dict for {leaf earliest} $early {
         if {$earliest >= $threshold} continue
-        if {[dict get $late $leaf] + $pad_delay > $latest || [dict exists $reads $leaf]} { incr kept; continue }
-        set output [[$block findInst $leaf] findITerm X]
-        set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad]
-        [[$pad findITerm A] getNet] setSigType CLOCK
+        set count [expr {min(2, int(ceil(($threshold - $earliest) / $pad_delay)))}]
+        # As many pads as the leaf's late sinks and read registers allow.
+        while {$count > 0} {
+            set delay [expr {$count * $pad_delay}]
+            set fits [expr {[dict get $late $leaf] + $delay <= $latest}]
+            if {[dict exists $reads $leaf]} {
+                dict for {prefix arrival} [dict get $reads $leaf] {
+                    if {![dict exists $clk0 $prefix]} { set fits 0; continue }
+                    if {[dict get $clk0_leaf $prefix] eq $leaf} continue
+                    if {[dict get $clk0 $prefix] - ($arrival + $delay) < $read_lead} { set fits 0 }
+                }
+            }
+            if {$fits} break
+            incr count -1
+        }
+        if {$count == 0} { incr kept; continue }
+        for {set k 0} {$k < $count} {incr k} {
+            set output [[$block findInst $leaf] findITerm X]
+            set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad]
+            [[$pad findITerm A] getNet] setSigType CLOCK
+            incr pads
+        }
         incr padded
     }
-    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with a clkbuf_16, %d left for their late sinks" $latest $padded $threshold $kept]
+    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_16, %d left for their late sinks or read registers" $latest $padded $threshold $pads $kept]
 }
 
 # SLEW
@@ -332,8 +367,8 @@ proc fix_hold {block hold_cells margin} {
 }
 
 proc fix_round_timing {} {
-    global block skew_target pad_delay slew_limit slew_margin hold_cells
-    set skew [fix_clock_skew $block $skew_target $pad_delay]
+    global block skew_target pad_delay read_lead slew_limit slew_margin hold_cells
+    set skew [fix_clock_skew $block $skew_target $pad_delay $read_lead]
     set slew [fix_slew $block $slew_limit $slew_margin]
     set hold [fix_hold $block $::hold_cells 0.05]
     set setup [fix_setup $block]
