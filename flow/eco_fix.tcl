@@ -95,8 +95,16 @@ proc fix_reroute {block edits route_args label} {
     global_route -start_incremental
     lassign [eco_snapshot $block] cell_before net_before
     set edited [uplevel #0 $edits]
+    # New cells and the ones that the edits resized are legalized; every other cell stays. Run
+    # P7's third version locked the resized cells as well, and three that the setup repair had
+    # grown overlapped their neighbours (DPL-0033 in the fill step).
     set before [dict create]
-    dict for {name signature} $cell_before { dict set before $name 1 }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_signature $inst]} {
+            dict set before $name 1
+        }
+    }
     legalize_new_cells $block $before
     lassign [eco_touched $block $cell_before $net_before] changed touched
     set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
