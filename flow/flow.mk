@@ -100,7 +100,7 @@ eco-fix: eco
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
 # maximum and minimum RC, and its cut resistances): the project's clock checks read these, since
-# the final report's SPEF (the flow's nominal rules, no cut resistance) put run P6's latest
+# the final report's SPEF (the platform's rcx_patterns.rules, no cut resistance) put run P6's latest
 # clock pin 0.23 ns earlier than the ECO's own extraction did.
 final: eco-fix
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final_slow.spef,rm -f $(FLOW_RESULTS)/6_final_slow.spef && \
