@@ -129,7 +129,8 @@ proc fix_reroute {block edits route_args label} {
 # A leaf buffer whose earliest sink is more than the target ahead of the latest clock pin
 # (registers and macro clk0 pins, slow corner) gets one or two clkbuf_16 pads right after it,
 # each taking over the leaf's net: the leaf then drives only the pad, and each pad adds about
-# 0.18 ns at the slow corner. A leaf is padded only where the latest sink below it, its macro's
+# 0.25 ns at the slow corner on the routed leaf net (run P7 counted 0.18 ns, and two pads after
+# the leaf of u_bank1's clk0 added 0.49 ns, which made that clk0 the latest pin at 4.98 ns). A leaf is padded only where the latest sink below it, its macro's
 # clk0 behind the read-data registers included, stays within the latest clock pin, and where the
 # read-data and skid registers on it keep 0.3 ns of lead on their macro's clk0 at the slow
 # corner (about 0.1 ns at the fast one, where the project's check asks 0.05 ns). The earliest
@@ -139,7 +140,7 @@ proc fix_reroute {block edits route_args label} {
 # clk0 at ff. An earlier trial put the pads in front of the leaves, which rerouted the level
 # nets, and padded the leaf of u_bank5's clk0, which became the latest pin (5.035 ns).
 set skew_target 0.62 ;# ns
-set pad_delay 0.18 ;# ns, a clkbuf_16 pad on a leaf net at the slow corner, less the leaf's gain
+set pad_delay 0.25 ;# ns, a clkbuf_16 pad on a leaf net at the slow corner, less the leaf's gain
 set read_lead 0.3 ;# ns at the slow corner
 proc fix_clock_skew {block skew_target pad_delay read_lead} {
     set latest -1e9
@@ -299,86 +300,142 @@ proc fix_setup {block} {
     return "[llength $held] pads, repeaters and hold cells held during the setup repair"
 }
 
-# A hold miss, such as the shift hold of dm_ready, gets delay cells in front of its endpoint, so
-# that no other endpoint's path slows down (in a trial, the resizer's hold repair put a
-# dlygate4sd3_1 on dm_ready's shared net, 1.32 ns at ss, and left u_stream_out's free_entries[4]
-# 0.15 ns short of functional setup). The fast corner binds: the path from the pin shrinks more
-# there than the clock tree, and a delay cell costs the slow corner's setup 3.2 to 3.7 times what
-# it gives the fast corner's hold. Among one cell or two in series, the least slow-corner delay
-# that covers the miss at both corners with the margin is taken, within the setup room less
-# 0.1 ns; where none covers it, the most fast-corner delay within the room. The delays are the
-# Liberty tables of sky130_fd_sc_hd at a 5 fF load: at ss_100C_1v60 the slower of rise and fall
-# for a 0.2 ns input slew with the late derate of 1.05, at ff_n40C_1v95 the faster for 0.08 ns
-# with the early derate of 0.95 (a first version read the rise delay alone, and its cells came
-# out up to 0.11 ns slower at ss than it counted). The clkdlybuf4s cells rise and fall alike.
+# A hold miss, such as the shift hold of dm_ready, gets delay cells in front of one pin of its
+# worst path: the endpoint where its setup room allows, or else the pin nearest to it whose worst
+# setup path through it leaves room (run P7 put them at the endpoint only, and u_stream_out's
+# free_entries[4] stayed 0.092 ns short at ff with 0.12 ns of setup room there, while the same
+# path's u_stream_out/_3221_/A2 had 0.93 ns). A delay in front of a pin lengthens only the paths
+# through it, so the room through that pin is all it may take. The fast corner binds: the path
+# from the pin shrinks more there than the clock tree, and a delay cell costs the slow corner's
+# setup 3.2 to 3.7 times what it gives the fast corner's hold. Among one cell or two in series,
+# the least slow-corner delay that covers the miss at both corners with the margin is taken,
+# within the setup room less 0.1 ns; where none covers it at any pin, the most fast-corner delay
+# within the endpoint's room. The delays are the Liberty tables of sky130_fd_sc_hd at a 5 fF
+# load: at ss_100C_1v60 the slower of rise and fall for a 0.2 ns input slew with the late derate
+# of 1.05, at ff_n40C_1v95 the faster for 0.08 ns with the early derate of 0.95 (a first version
+# read the rise delay alone, and its cells came out up to 0.11 ns slower at ss than it counted).
+# The clkdlybuf4s cells rise and fall alike.
 set hold_cells {
     sky130_fd_sc_hd__buf_1 0.254 0.068
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.438 0.127
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.572 0.172
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.920 0.290
 }
-proc fix_hold_options {hold_cells} {
-    set singles {}
-    foreach {cell slow fast} $hold_cells { lappend singles [list [list $cell] $slow $fast] }
-    set options $singles
-    for {set i 0} {$i < [llength $singles]} {incr i} {
-        for {set j $i} {$j < [llength $singles]} {incr j} {
-            lassign [lindex $singles $i] a slow_a fast_a
-            lassign [lindex $singles $j] b slow_b fast_b
-            lappend options [list [concat $a $b] [expr {$slow_a + $slow_b}] [expr {$fast_a + $fast_b}]]
+# The cell next to a macro pin drives the wire up the macro's side edge, up to 190 um from the
+# nearest row (run P7: three SRAM address pins at 0.89 to 0.94 ns behind buf_1 hold cells), so it
+# is a _2, counted at 45 fF at ss and 25 fF at ff (slew 0.36 to 0.39 ns at ss).
+set hold_drivers {
+    sky130_fd_sc_hd__buf_2 0.485 0.120
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.688 0.181
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.831 0.220
+    sky130_fd_sc_hd__clkdlybuf4s50_2 1.254 0.370
+}
+proc fix_hold_options {first_cells last_cells} {
+    set options {}
+    foreach {cell slow fast} $last_cells { lappend options [list [list $cell] $slow $fast] }
+    foreach {first slow_first fast_first} $first_cells {
+        foreach {last slow_last fast_last} $last_cells {
+            lappend options [list [list $first $last] [expr {$slow_first + $slow_last}] [expr {$fast_first + $fast_last}]]
         }
     }
     return [lsort -real -index 1 $options]
 }
 
-proc fix_hold {block hold_cells margin} {
-    set options [fix_hold_options $hold_cells]
+proc fix_hold_need {pin margin} {
+    set need [dict create]
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+        dict set need $corner [expr {[llength $paths] ? $margin - [get_property [lindex $paths 0] slack] : 0.0}]
+    }
+    return $need
+}
+
+proc fix_setup_room {pin} {
+    set paths [find_timing_paths -through $pin -path_delay max -corner slow]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] - 0.1 : 0.0}]
+}
+
+# The input pins of a hold path from the endpoint back, launching register and port left out.
+proc fix_hold_candidates {pin corner} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+    set names {}
+    foreach point [lrange [get_property $path points] 1 end] {
+        set point_pin [get_property $point pin]
+        set name [get_full_name $point_pin]
+        if {[string first / $name] < 0 || [get_property $point_pin direction] ne "input"} continue
+        if {$name ni $names} { lappend names $name }
+    }
+    return [lreverse $names]
+}
+
+proc fix_hold {block margin} {
+    set near_options [fix_hold_options $::hold_cells $::hold_cells]
+    set macro_options [fix_hold_options $::hold_cells $::hold_drivers]
     set endpoints [dict create]
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $endpoints $name] || [dict get $endpoints $name] > $slack} { dict set endpoints $name $slack }
         }
     }
     set cells 0
+    set moved 0
     set short {}
-    foreach name [dict keys $endpoints] {
+    foreach {name slack} [lsort -real -stride 2 -index 1 $endpoints] {
         set pin [get_pins $name]
-        set need [dict create]
-        foreach corner {slow fast} {
-            set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
-            dict set need $corner [expr {[llength $paths] ? $margin - [get_property [lindex $paths 0] slack] : 0.0}]
+        # A pick covers the worst path; a second branch to the same endpoint may still be short.
+        for {set attempt 0} {$attempt < 3} {incr attempt} {
+            set need [fix_hold_need $pin $margin]
+            if {[dict get $need slow] <= 0.0 && [dict get $need fast] <= 0.0} break
+            set corner [expr {[dict get $need fast] >= [dict get $need slow] ? "fast" : "slow"}]
+            set pick ""
+            set best ""
+            foreach candidate [fix_hold_candidates $pin $corner] {
+                set candidate_pin [get_pins $candidate]
+                set iterm [sta::sta_to_db_pin $candidate_pin]
+                set options [expr {[[[$iterm getInst] getMaster] isBlock] ? $macro_options : $near_options}]
+                set room [fix_setup_room $candidate_pin]
+                foreach option $options {
+                    lassign $option names slow fast
+                    if {$slow > $room} continue
+                    if {$slow >= [dict get $need slow] && $fast >= [dict get $need fast]} {
+                        set pick [list $candidate_pin $option]
+                        break
+                    }
+                    if {$candidate eq $name && ($best eq "" || $fast > [lindex $best 1 2])} {
+                        set best [list $candidate_pin $option]
+                    }
+                }
+                if {$pick ne ""} break
+            }
+            set last_try [expr {$pick eq ""}]
+            if {$last_try} { set pick $best }
+            if {$pick eq ""} break
+            lassign $pick at option
+            if {[get_full_name $at] ne $name} { incr moved }
+            foreach cell [lindex $option 0] {
+                set net [get_nets -of_objects $at]
+                fix_insert [get_full_name $net] $cell [fix_xy [sta::sta_to_db_pin $at]] hold_delay [list $at]
+                incr cells
+            }
+            if {$last_try} break
         }
-        set paths [find_timing_paths -to $pin -path_delay max -corner slow]
-        set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] - 0.1 : 0.0}]
-        set pick ""
-        set best ""
-        foreach option $options {
-            lassign $option names slow fast
-            if {$slow > $room} continue
-            if {$slow >= [dict get $need slow] && $fast >= [dict get $need fast]} { set pick $option; break }
-            if {$best eq "" || $fast > [lindex $best 2]} { set best $option }
-        }
-        if {$pick eq ""} { set pick $best }
-        set left [expr {$pick eq "" ? 0.0 : [lindex $pick 2]}]
-        if {[dict get $need fast] - $left > $margin || [dict get $need slow] - ($pick eq "" ? 0.0 : [lindex $pick 1]) > $margin} {
-            lappend short [format "%s (%.3f and %.3f ns needed at ss and ff with the margin, %.3f ns of setup room)" \
-                $name [dict get $need slow] [dict get $need fast] $room]
-        }
-        foreach cell [lindex $pick 0] {
-            set net [get_nets -of_objects $pin]
-            fix_insert [get_full_name $net] $cell [fix_xy [sta::sta_to_db_pin $pin]] hold_delay [list $pin]
-            incr cells
+        set need [fix_hold_need $pin $margin]
+        if {[dict get $need slow] > $margin || [dict get $need fast] > $margin} {
+            lappend short [format "%s (%.3f and %.3f ns still needed at ss and ff with the margin)" \
+                $name [dict get $need slow] [dict get $need fast]]
         }
     }
     foreach item $short { utl::warn FLW 966 "ECO fix: hold at $item stays short." }
-    return "[dict size $endpoints] hold endpoints within $margin ns, $cells delay cells"
+    return "[dict size $endpoints] hold endpoints within $margin ns, $cells delay cells, $moved picks ahead of the endpoint"
 }
 
 proc fix_round_timing {} {
-    global block skew_target pad_delay read_lead slew_limit slew_margin hold_cells
+    global block skew_target pad_delay read_lead slew_limit slew_margin
     set skew [fix_clock_skew $block $skew_target $pad_delay $read_lead]
     set slew [fix_slew $block $slew_limit $slew_margin]
-    set hold [fix_hold $block $::hold_cells 0.05]
+    set hold [fix_hold $block 0.05]
     set setup [fix_setup $block]
     return "$skew; $slew; $hold; $setup"
 }
