@@ -2,19 +2,19 @@
 
 Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequencer issues one vector operation per cycle to sixteen slices, each with a 12x12 multiply-accumulate, a radix-2 add-compare-select butterfly and a GF(2^8) multiplier. Operands come from eight 512x32 vector banks through a 16-lane crossbar, results return through a shuffle-exchange stage, and a coefficient memory broadcasts twiddles and code constants. It runs the OFDM FFT, the inner Viterbi decoder and the Reed-Solomon kernels at 75 MHz on sky130hd, with ten SRAM macros in two rows.
 
-![Run P7, routed](runs/pass7_final.png)
+![Run P8, routed](runs/pass8_final.png)
 
-The design is **not signed off**. The seventh full pass (run P7) keeps P6's tree and routes, runs the ECO stage again with sign-off's extraction rules, and adds a post-route ECO stage that mends the routed, extracted layout in place: repeaters for slew, delay cells for hold, pads for skew and larger input gates for antennas, rerouting only the nets it touches. In the whole sign-off run on it, functional setup and hold pass at every corner, and so do antennas, DRC, LVS, routing, clocks, grid and IR drop; shift-mode hold at dm_ready misses at tt and ff, three SRAM address pins miss the slew limit, and the clock tree misses its insertion and skew targets (runs/pass7.rst).
+The design is **not signed off**. The eighth full pass (run P8) keeps P7's tree, routes and ECO stage and runs the post-route ECO fix stage again, which mends the routed, extracted layout in place: repeaters for slew, delay cells for hold placed ahead of the endpoint where the setup room lies, pads for skew and larger input gates for antennas, rerouting only the nets it touches. The whole sign-off run on it reads SIGNOFF OPEN with one check open: every timing, electrical, routing, antenna, DRC, LVS, grid, IR and clock check passes, and the faults check cannot show the catch of the clock-layer fault because the clean layout still has non-leaf clock wire below met3. The clock tree also misses its insertion and skew targets (runs/pass8.rst).
 
 ## Targets and results
 
-Figures come from run P7 and from the whole sign-off run `signoff run signoff/salida_vdsp.toml --record` on its final layout at commit fc8f686, unless a row names another source. P7 kept P4's synthesis and placement (flow of 1ffd627) and P6's tree and routes (inputs of 4956b26), ran its ECO stage with the inputs of b612b34 and its ECO fix and final stages with those of 6e40c4f (runs/pass7.rst). The project's clock checks read the final layout extracted with sign-off's rules (`6_final_slow.spef`, `6_final_fast.spef`); read that way, P6's layout gives 4.83 ns and 0.804 ns where its records show 4.60 and 0.733 ns. The RTL is that of a1c4cae, unchanged since run P1. Every figure through an SRAM rests on its typical-only model. The README describes the commit that adds the P7 records and later.
+Figures come from run P8 and from the whole sign-off run `signoff run signoff/salida_vdsp.toml --record` on its final layout at commit 1ac6a14, unless a row names another source. P8 kept P4's synthesis and placement (flow of 1ffd627), P6's tree and routes (inputs of 4956b26) and P7's ECO stage (inputs of b612b34), and ran its ECO fix and final stages with the inputs of 1ac6a14 (runs/pass8.rst). The project's clock checks read the final layout extracted with sign-off's rules (`6_final_slow.spef`, `6_final_fast.spef`). The RTL is that of a1c4cae, unchanged since run P1. Every figure through an SRAM rests on its typical-only model. The README describes the commit that adds the P8 records and later.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup met at every corner (worst +0.082 ns at ss); shift setup met | sign-off slack |
-| Hold | 50 ps uncertainty, every corner | func: met at every corner (worst +0.020 ns, ff); shift: met at ss, -0.010 ns at tt on 1 endpoint and -0.092 ns at ff on 3, from dm_ready (missed) | sign-off slack |
-| Size | about 40,000 cells (locked plan 80,000) | 95,401 synthesized, 0.8294 mm2 of cells after routing | sign-off size, check_floorplan |
+| Hold | 50 ps uncertainty, every corner | func: met at every corner (worst +0.078 ns, ff); shift: met at every corner (worst +0.060 ns at ff, from dm_ready) | sign-off slack |
+| Size | about 40,000 cells (locked plan 80,000) | 95,401 synthesized, 0.8292 mm2 of cells after routing | sign-off size, check_floorplan |
 | Utilization | 45% at start | 45.0% placed (CI run T9, same inputs), 46.4% final (fill and decap not counted) | check_floorplan |
 | Outline | 1.5:1, macro rows or 45% | die 3515.78 x 2341.92 um (8.234 mm2), core 8.110 mm2, set by the macro rows | check_floorplan |
 | Complex MACs per 1000 cycles | at least 3800 | 4000 | sign-off goals (bench run workload) |
@@ -24,33 +24,31 @@ Figures come from run P7 and from the whole sign-off run `signoff run signoff/sa
 | Reserved met3 tracks | no block shape | none: wires, vias, pins and fill checked on the routed layout | check_floorplan --routed |
 | Padding | one site each side of cells with six or more signal pins | 0 misses placed and final | check_floorplan |
 | Read-data registers | within 100 um of dout0 | 54.0 um at most; no dout0 pin over its capacitance | check_floorplan, sign-off electrical |
-| Read-data register clock | no later than its macro's clk0 | 0.227 ns earlier (ss), 0.083 ns at ff, against the 0.05 ns lead | check_clock_tree, final layout with sign-off's extraction rules |
-| Clock skew, insertion delay | 0.7 ns, 3.5 ns | 0.892 ns, 4.98 ns at ss (missed; P6's layout 0.804 and 4.83 ns read the same way); port registers within their window; clock-pin slew within 150 ps at tt | check_clock_tree, final layout with sign-off's extraction rules; sign-off clocks |
-| Non-leaf clock nets | met3 and met4 only | 359 segments (2.6 mm) below met3 on 973 non-leaf nets beyond the pins' climb, 3,990 within 6.9 um of a pin (missed) | check_floorplan --routed |
-| Global route | no overflow | 0 with cuts of 0.45, 0.35, 0.1, 0.1 on met1-met4 | P6 (kept by P7) |
-| Detailed route | no violation | 0 router markers after the ECO and ECO fix stages; 0 antenna nets; routing, DRC and LVS clean | P7, sign-off routing, antenna, drc, lvs |
-| Electrical | Liberty and 0.75 ns SDC slew | 3 pins over the slew limit at ss (worst 0.94 ns, u_bank1's addr0[8], behind a buf_1 hold cell); capacitance met at every corner (missed) | sign-off electrical |
+| Read-data register clock | no later than its macro's clk0 | 0.227 ns earlier (ss), 0.081 ns at ff, against the 0.05 ns lead | check_clock_tree, final layout with sign-off's extraction rules |
+| Clock skew, insertion delay | 0.7 ns, 3.5 ns | 0.755 ns, 4.84 ns at ss (missed); port registers within their window; clock-pin slew within 150 ps at tt | check_clock_tree, final layout with sign-off's extraction rules; sign-off clocks |
+| Non-leaf clock nets | met3 and met4 only | 351 segments (2.56 mm) below met3 on 967 non-leaf nets beyond the pins' climb, 3,984 within 6.9 um of a pin (missed) | check_floorplan --routed |
+| Global route | no overflow | 0 with cuts of 0.45, 0.35, 0.1, 0.1 on met1-met4 | P6 (kept by P7 and P8) |
+| Detailed route | no violation | 0 router markers after the ECO and ECO fix stages; 0 antenna nets; routing, DRC and LVS clean | P8, sign-off routing, antenna, drc, lvs |
+| Electrical | Liberty and 0.75 ns SDC slew | slew, capacitance and fanout met at every corner | sign-off electrical |
 | Gated flops | at least 90% | 99.1% | scripts/gated_share.py |
 | Scan chains | eight, shift through every chain | 847/848 x 7 on core_clk, 309 on fe_clk; shift passes on the final netlist | scripts/scan_shift.sh |
-| Idle power | at most 15% of full load | 8.3% (0.0829: idle 5.47 mW over busy 65.97 mW of standard-cell power, tt, final netlist and SPEF) | scripts/idle_power.sh |
+| Idle power | at most 15% of full load | 8.3% (0.0830: idle 5.47 mW over busy 65.90 mW of standard-cell power, tt, final netlist and SPEF) | scripts/idle_power.sh |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.034% worst (VDD), 0.024% (VSS) | sign-off ir |
-| Power at full load | reported | 129.66 mW (busy window of the workload run, SRAMs as estimated) | sign-off power |
+| Power at full load | reported | 129.59 mW (busy window of the workload run, SRAMs as estimated) | sign-off power |
 
 ## Closed and open
 
 Closed:
 - The specification (doc/), the interface specification with packet, register and microcode formats, and the review table.
 - The full-size RTL with all ten macros, the nine-stage pipeline, the whole-pipeline hold with skid registers, four reset synchronizers and two levels of clock gating. Bench, coverage and mutants pass, and the final netlist passes equivalence, RTL comparison, gate-level simulation, structure and crossings in the sign-off run.
-- Floorplan, grid, scan, placement, a designed clock tree, global and detailed routing, an ECO stage and a post-route ECO fix stage on the routed database, GDS and a whole sign-off run. Routing, antennas, DRC and LVS are clean; placement, macros, grid, power, IR drop, parasitics, corners, SDC, constraints, exceptions and clocks pass, and so do functional setup and hold at every corner, capacitance, clock-pin slew and the port registers' skew. The sign-off run reads SIGNOFF OPEN (27 passed; open: slack, electrical, faults): every miss has its row in signoff/pending.
+- Floorplan, grid, scan, placement, a designed clock tree, global and detailed routing, an ECO stage and a post-route ECO fix stage on the routed database, GDS and a whole sign-off run. Routing, antennas, DRC and LVS are clean; placement, macros, grid, power, IR drop, parasitics, corners, SDC, constraints, exceptions and clocks pass, and so do setup and hold in both modes at every corner, slew, capacitance, clock-pin slew and the port registers' skew. The sign-off run reads SIGNOFF OPEN (29 passed; open: faults): the miss has its row in signoff/pending.
 - The project's own checks on the final layout: reserved tracks, utilization, padding, read-register distance, read-register clock lead, scan shift through every chain, four-state outputs after reset, gated share and idle-power ratio pass.
 
 RTL freeze: the RTL of commit a1c4cae is frozen. The open items below are taken on in the constraints and the layout. A later RTL change needs a reason from a report, a review or a failing test. The frozen outline is the macro-row outline: the core is 5 x 683.10 + 4 x 20 = 3495.54 um wide, the 1.5:1 aspect makes it 2320.16 um tall (8.110 mm2, die 3515.78 x 2341.92 um, 8.234 mm2 with the 10 um ring), and utilization is 45.1% placed. The 45% rule alone would give a core of 7.725 mm2, which cannot hold the macro rows.
 
-Open (signoff/pending, runs/pass7.rst):
-- Clock tree: 4.98 ns insertion and 0.892 ns skew against 3.5 and 0.7 ns at ss, with sign-off's extraction rules (P6's layout: 4.83 and 0.804 ns). The post-route pads for skew made it worse: the earliest sinks are read-data registers, and two pads after the leaf of u_bank1's read registers and clk0 added 0.49 ns where the stage counted 0.36 ns, so that clk0 became the latest pin. Insertion: the port, whose buf_2 driver and 416 um channel wire no cell can break (the channel is blocked and has no rows), and the root take 0.97 to 1.25 ns in P6's and P7's paths, each `clkbuf_16` chain stage 0.4 to 0.6 ns, the coarse gate, fine gate and leaf buffer about 1.2 ns, and each macro's clk0 a `clkbuf_4` more.
-- Shift hold at dm_ready: met at ss, -0.010 ns at tt (1 endpoint) and -0.092 ns at ff (3). Delay cells at the endpoints cost the slow corner's functional setup 3.2 to 3.7 times what they give the fast corner's hold, and the endpoints have 0.37 to 0.59 ns of setup room at ss; a shorter tree opens the window.
-- Electrical: 3 SRAM address pins over the slew limit at ss (up to 0.94 ns), each behind a buf_1 hold cell of the ECO fix that stands below the macro's corner, 190 um from its pin.
-- Non-leaf clock wires: 2.6 mm remain below met3 (P6: 4.9 mm), although every guide of a non-leaf clock net is now lifted to met3 and met4 before each detailed route, the antenna rounds' included. The clock-layer fault cannot show its catch while the clean layout fails that check.
+Open (signoff/pending, runs/pass8.rst):
+- Clock tree: 4.84 ns insertion and 0.755 ns skew against 3.5 and 0.7 ns at ss, with sign-off's extraction rules. The latest pin is u_coef's clk0, 3.37 mm from the port: the port and its channel wire take 0.47 ns, two entry buffers 1.06 ns and three trunk stages 1.58 ns to the coarse gate, and below it the coarse gate, level buffer, leaf buffer and a `clkbuf_4` for clk0 take 1.73 ns. No cell can stand at the pin, because the channel between u_bank1 and u_bank2 is blocked and has no rows. The earliest sinks are read-data registers at 4.09 ns, whose lead on their clk0 keeps their leaves unpadded.
+- Non-leaf clock wires: 2.56 mm remain below met3 in 351 segments, 248 of them shorter than 10 um. The detailed router lays 265 of them inside the nets' lifted met3 and met4 guides and 72 (0.85 mm) outside every guide of their net, and it takes no layer range for a single net. The clock-layer fault of sign-off's faults check cannot show its catch while the clean layout fails that check.
 - The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them, and the next pass connects each cell before holding it.
 - Repeated code (`duplicates`): the diode rounds of flow/eco_fix.tcl repeat those of flow/eco.tcl, and flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl and flow/clock_balance.tcl; joining them changes the inputs of stages that this pass kept.
 - The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices (eight would give 2000 complex MACs per 1000 cycles).
