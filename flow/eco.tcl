@@ -110,33 +110,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 route_eco $block $route_args
 
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    utl::info FLW 981 "ECO antenna round $round: $violations nets over the ratio."
-    if {$violations == 0} break
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    if {![repair_antennas -ratio_margin 10]} break
-    legalize_new_cells $block $before
-    global_connect
-    # The repair routes the nets of its diodes again on new guides. A non-leaf clock net among
-    # them gets its guides lifted as before the first detailed route: in run P6, 22 such nets
-    # ended with 2.8 mm below met3.
-    if {$clock_reroute} {
-        set names [lmap net $clock_nets {$net getName}]
-        set diode_nets [dict create]
-        foreach inst [$block getInsts] {
-            if {[dict exists $before [$inst getName]]} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getName] in $names} { dict set diode_nets [$net getName] $net }
-            }
-        }
-        set lifted [lift_clock_guides $block [dict values $diode_nets]]
-        utl::info FLW 984 "ECO antenna round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
-    }
-    route_eco $block $route_args
-}
+set clock_names [expr {$clock_reroute ? [lmap net $clock_nets {$net getName}] : {}}]
+diode_rounds $block 3 $clock_names $route_args ECO
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
 report_placement_check
 

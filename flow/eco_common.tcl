@@ -199,3 +199,32 @@ proc legalize_new_cells {block before} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# ANTENNA DIODE ROUNDS
+# Diodes on the nets still over the ratio, legalized and routed, a round at a time. The repair
+# routes the nets of its diodes again on new guides, so a non-leaf clock net among them gets its
+# guides lifted again before the detailed route: in run P6, 22 such nets ended with 2.8 mm below
+# met3.
+proc diode_rounds {block rounds clock_names route_args label} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set violations [check_antennas]
+        utl::info FLW 981 "$label, diode round $round: $violations nets over the antenna ratio."
+        if {$violations == 0} break
+        set before [dict create]
+        foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+        if {![repair_antennas -ratio_margin 10]} break
+        legalize_new_cells $block $before
+        global_connect
+        set diode_nets [dict create]
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getName] in $clock_names} { dict set diode_nets [$net getName] $net }
+            }
+        }
+        set lifted [lift_clock_guides $block [dict values $diode_nets]]
+        utl::info FLW 984 "$label, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
+        route_eco $block $route_args
+    }
+}

@@ -491,29 +491,7 @@ if {$violations > 0} {
     set ::antenna_pins [fix_antenna_pins $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
     fix_reroute $block fix_round_antennas $route_args antennas
 }
-for {set round 1} {$round <= 2} {incr round} {
-    set violations [check_antennas]
-    utl::info FLW 958 "ECO fix, diode round $round: $violations nets over the antenna ratio."
-    if {$violations == 0} break
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    if {![repair_antennas -ratio_margin 10]} break
-    legalize_new_cells $block $before
-    global_connect
-    # Non-leaf clock nets with new diodes are routed again on lifted guides, as in the ECO.
-    set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
-    set diode_nets [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getName] in $clock_names} { dict set diode_nets [$net getName] $net }
-        }
-    }
-    set lifted [lift_clock_guides $block [dict values $diode_nets]]
-    utl::info FLW 967 "ECO fix, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
-    route_eco $block $route_args
-}
+diode_rounds $block 2 [lmap net [clock_guides_nonleaf_nets $block] {$net getName}] $route_args "ECO fix"
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
 report_placement_check
 report_worst_slack -max

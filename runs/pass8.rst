@@ -120,6 +120,11 @@ Diagnosis
 - Skew: pads counted at their routed delay no longer overshoot the latest pin. The earliest sinks are read-data registers at 4.088 ns, whose leaves stay unpadded to keep their lead on clk0, so the skew stays 0.055 ns over its target until the latest pin comes down.
 - Clock layers: 248 of the 351 segments are shorter than 10 um, such as a 4.2 um met2 jog between two met4 runs of u_array.g_slice[14]'s slice_clk, inside a lifted met4 guide and 30 um from the nearest pin. 265 segments (1.62 mm) lie inside the nets' met3 or met4 guides and 72 (0.85 mm) outside every guide of their net. The router takes no layer range for a single net, so guides alone do not keep these nets on met3 and met4.
 
+After the run
+-------------
+
+The antenna diode rounds, repeated in ``flow/eco.tcl`` and ``flow/eco_fix.tcl``, were joined into one procedure in ``flow/eco_common.tcl`` (log lines ``FLW-0981`` and ``FLW-0984`` for both stages). The ECO and ECO fix stages ran again with the joined code in a build folder of their own (18:10 to 19:00, twelve threads as in the flow), and both wrote the same layout as before: the DEF of each database, written by OpenROAD and compared without its header comments, matched P7's ECO database and P8's ECO fix database. The fill and final stages take only that database from them, so P8's final layout and its sign-off stand for the joined code.
+
 Open
 ----
 

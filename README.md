@@ -50,7 +50,7 @@ Open (signoff/pending, runs/pass8.rst):
 - Clock tree: 4.84 ns insertion and 0.755 ns skew against 3.5 and 0.7 ns at ss, with sign-off's extraction rules. The latest pin is u_coef's clk0, 3.37 mm from the port: the port and its channel wire take 0.47 ns, two entry buffers 1.06 ns and three trunk stages 1.58 ns to the coarse gate, and below it the coarse gate, level buffer, leaf buffer and a `clkbuf_4` for clk0 take 1.73 ns. No cell can stand at the pin, because the channel between u_bank1 and u_bank2 is blocked and has no rows. The earliest sinks are read-data registers at 4.09 ns, whose lead on their clk0 keeps their leaves unpadded.
 - Non-leaf clock wires: 2.56 mm remain below met3 in 351 segments, 248 of them shorter than 10 um. The detailed router lays 265 of them inside the nets' lifted met3 and met4 guides and 72 (0.85 mm) outside every guide of their net, and it takes no layer range for a single net. The clock-layer fault of sign-off's faults check cannot show its catch while the clean layout fails that check.
 - The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them, and the next pass connects each cell before holding it.
-- Repeated code (`duplicates`): the diode rounds of flow/eco_fix.tcl repeat those of flow/eco.tcl, and flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl and flow/clock_balance.tcl; joining them changes the inputs of stages that this pass kept.
+- Repeated code (`duplicates`): flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl, flow/clock_balance.tcl repeats one of its own loops, and the ECO fix stage's location helper has the shape of one in flow/clock_trunk.tcl; joining them changes the inputs of the tree stage that this pass kept. The diode rounds of the ECO and ECO fix stages are joined in flow/eco_common.tcl.
 - The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices (eight would give 2000 complex MACs per 1000 cycles).
 - Two mutant survivors that no legal port sequence can show are listed in doc/verification.rst with their reasons. Synthesis keeps 38 unloaded flops (doc/design_review.rst).
 
