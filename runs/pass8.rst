@@ -119,6 +119,7 @@ Diagnosis
 - Insertion: the latest pin is u_coef's clk0 in the south-west macro, 3.37 mm (Manhattan) from the port. Its path, read on P8's final layout at ss: the port and its channel wire 0.47 ns, two entry buffers 1.06 ns, three trunk stages 1.58 ns to the coarse gate's clock pin at 3.12 ns, then the coarse gate 0.48 ns, the level buffer 0.39 ns, the leaf 0.37 ns and the clk0 buffer (a clkbuf_4) with its wire to the pin 0.49 ns. Below the trunk the gates and buffers take 1.73 ns, so the 3.5 ns target needs fewer stages there (for instance the clk0 feed taken ahead of the leaf, with the read registers' lead kept by their own leaf) as well as a shorter entry.
 - Skew: pads counted at their routed delay no longer overshoot the latest pin. The earliest sinks are read-data registers at 4.088 ns, whose leaves stay unpadded to keep their lead on clk0, so the skew stays 0.055 ns over its target until the latest pin comes down.
 - Clock layers: 248 of the 351 segments are shorter than 10 um, such as a 4.2 um met2 jog between two met4 runs of u_array.g_slice[14]'s slice_clk, inside a lifted met4 guide and 30 um from the nearest pin. 265 segments (1.62 mm) lie inside the nets' met3 or met4 guides and 72 (0.85 mm) outside every guide of their net. The router takes no layer range for a single net, so guides alone do not keep these nets on met3 and met4.
+- A probe on P8's routed database (not part of the flow) removed the wires of the 152 non-leaf clock nets with such segments and routed them again with the router's layer range set to met3 and met4 (``set_routing_layers``, which the detailed router applies to every net, and the pins' climbs need met1 and met2). Its markers went from 6,007 to 4,530 and 4,315 in three passes, nearly all met3 shorts and spacing, and it was stopped as not converging.
 
 After the run
 -------------
