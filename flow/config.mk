@@ -72,9 +72,8 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 # A clkbuf_16 at the root and clock buffers only in the tree. The tree's default non-default
-# rule stops later repair (ODB-0445), so none is applied. Dummy loads on the fe_clk leaf nets
-# would make them non-leaf clock nets, kept off met1 and met2 (run P8: 26 cells).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# rule stops later repair (ODB-0445), so none is applied.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -apply_ndr none

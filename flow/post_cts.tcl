@@ -1,11 +1,9 @@
 # MACRO CLOCK PINS
-# Each clk0 is fed through one clkbuf_4 from the net above the leaf buffer of the wrapper's
-# read-data or skid register nearest the pin, and the feed stands at that register in the
-# wrapper's strip. A feed on the leaf net itself made that net a non-leaf clock net, which must
-# stay on met3 and met4 while it reaches twenty register pins (run P8: 44 of the 351 segments
-# below met3 lay on those ten nets). clock_balance.tcl pads the feed until the wrapper's
-# read-data and skid registers lead clk0 by 0.15 ns, so the pin registers launch ahead of clk0,
-# which the hold repair below sees.
+# Each clk0 is fed through one clkbuf_4 from the branch of the wrapper's read-data or skid
+# register nearest the pin, and the buffer stands at that register in the wrapper's strip.
+# clk0 then arrives one buffer after the registers of its branch, and clock_balance.tcl pads
+# the feed where another branch of the wrapper comes within 0.15 ns of it. The pin registers
+# then launch ahead of clk0, which the hold repair below sees.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
@@ -33,10 +31,6 @@ foreach entry $::macro_clock_pins {
         utl::error FLW 936 "No clocked read-data register found for $macro_name."
     }
     set source [[$nearest findITerm CLK] getNet]
-    set leaf [[$source getFirstOutput] getInst]
-    if {[string match sky130_fd_sc_hd__clkbuf_* [[$leaf getMaster] getName]]} {
-        set source [[$leaf findITerm A] getNet]
-    }
     set delay [odb::dbInst_create $block $delay_master "clk0_delay_$index"]
     set clk0_net [odb::dbNet_create $block "clk0_clock_$index"]
     $clk0_net setSigType CLOCK

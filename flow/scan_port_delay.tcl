@@ -42,7 +42,6 @@ foreach port_name {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
         insert_buffer -net [$net getName] -buffer_cell $delay_cell \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name $name -net_name ${name}_in
-        global_connect
         # The flow times these inputs at the functional period, so setup repair would size
         # the chain down again (run P1: one became a buf_12, -5.56 ns of shift-mode hold).
         # insert_buffer appends a number to the name that it is given (runs P3 and P4 held
