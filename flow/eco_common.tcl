@@ -3,6 +3,8 @@
 # and nets, the count of what changed, the detailed route with its recovery from pins without
 # access points, and the legalization of new cells around locked routed cells.
 
+source [file join [file dirname [info script]] clock_route.tcl]
+
 # A failed placement check is reported, not fatal: the layout checks judge padding at sign-off.
 proc report_placement_check {} {
     if {[catch {check_placement -verbose} message]} {
@@ -206,6 +208,18 @@ proc legalize_new_cells {block before} {
 # guides lifted again before the detailed route: in run P6, 22 such nets ended with 2.8 mm below
 # met3.
 proc diode_rounds {block rounds clock_names route_args label} {
+    # The antenna check and repair take a FIXED wire for an unrouted net and build one from the
+    # global route (ANT-0016 on core_clk in a trial of the ECO stage), so the FIXED clock nets are
+    # ROUTED meanwhile. The router of this session read them FIXED before and keeps them so.
+    set fixed {}
+    foreach name $clock_names {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire length] > 0 && [$net getWireType] eq "FIXED"} {
+            wire_set_type $net ROUTED
+            lappend fixed $name
+        }
+    }
     for {set round 1} {$round <= $rounds} {incr round} {
         set violations [check_antennas]
         utl::info FLW 981 "$label, diode round $round: $violations nets over the antenna ratio."
@@ -223,8 +237,20 @@ proc diode_rounds {block rounds clock_names route_args label} {
                 if {$net ne "NULL" && [$net getName] in $clock_names} { dict set diode_nets [$net getName] $net }
             }
         }
+        # A non-leaf clock net routed in a clock round is FIXED, and the router reads wire types
+        # once per session (clock_route.tcl): a diode on it would stay open.
+        foreach net [dict values $diode_nets] {
+            if {[$net getName] in $fixed} {
+                utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got a diode."
+            }
+        }
         set lifted [lift_clock_guides $block [dict values $diode_nets]]
         utl::info FLW 984 "$label, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
         route_eco $block $route_args
+    }
+    foreach name $fixed {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire length] > 0} { wire_set_type $net FIXED }
     }
 }
