@@ -9,6 +9,21 @@ set round $::env(CLOCK_ROUND)
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set repair [expr {[info exists ::env(CLOCK_REPAIR)] && $::env(CLOCK_REPAIR)}]
+if {$repair} {
+    # The FIXED clock nets that got diodes in the ECO fix stage were left open there; they lose
+    # their wires and are routed here with the others.
+    set file [open $::env(REPORTS_DIR)/$::env(CLOCK_OPEN_STEM)_open.txt]
+    set open_nets [split [string trim [read $file]] \n]
+    close $file
+    foreach name $open_nets {
+        if {$name eq ""} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
 clock_route_round $block $round $route_args "[expr {$repair ? {ECO fix clock repair} : {ECO clock round}}] $round" $repair
 report_placement_check
+if {$repair && ![design_is_routed]} {
+    utl::error FLW 979 "ECO fix clock repair: the design has unrouted nets."
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

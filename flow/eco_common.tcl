@@ -207,6 +207,8 @@ proc legalize_new_cells {block before} {
 # routes the nets of its diodes again on new guides, so a non-leaf clock net among them gets its
 # guides lifted again before the detailed route: in run P6, 22 such nets ended with 2.8 mm below
 # met3.
+# The FIXED clock nets that got diodes in this session, which its router leaves open.
+set ::fixed_with_diodes {}
 proc diode_rounds {block rounds clock_names route_args label} {
     # The antenna check and repair take a FIXED wire for an unrouted net and build one from the
     # global route (ANT-0016 on core_clk in a trial of the ECO stage), so the FIXED clock nets are
@@ -240,8 +242,9 @@ proc diode_rounds {block rounds clock_names route_args label} {
         # A non-leaf clock net routed in a clock round is FIXED, and the router reads wire types
         # once per session (clock_route.tcl): a diode on it would stay open.
         foreach net [dict values $diode_nets] {
-            if {[$net getName] in $fixed} {
-                utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got a diode."
+            if {[$net getName] in $fixed && [$net getName] ni $::fixed_with_diodes} {
+                utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got a diode; it is routed again in a session of its own."
+                lappend ::fixed_with_diodes [$net getName]
             }
         }
         set lifted [lift_clock_guides $block [dict values $diode_nets]]
@@ -249,6 +252,7 @@ proc diode_rounds {block rounds clock_names route_args label} {
         route_eco $block $route_args
     }
     foreach name $fixed {
+        if {$name in $::fixed_with_diodes} continue
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL" && [$wire length] > 0} { wire_set_type $net FIXED }

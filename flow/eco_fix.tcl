@@ -528,7 +528,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
-if {![design_is_routed]} {
+# A FIXED clock net that got a diode stays open here; the clock repair round routes it again.
+set file [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_open.txt w]
+puts $file [join $::fixed_with_diodes \n]
+close $file
+if {[llength $::fixed_with_diodes] == 0 && ![design_is_routed]} {
     utl::error FLW 959 "ECO fix: the design has unrouted nets."
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -5,33 +5,46 @@
 # stage ended with 5 such markers. Step 2, in a session of its own, therefore takes the wires of
 # the nets in step 1's markers, clock nets included, off and routes them again unfixed, and then
 # runs the antenna diode rounds. The clock rounds gave the clock nets over the antenna ratio their
-# diodes: a FIXED net that got a diode here would stay open, since the router reads wire types
-# once per session (clock_route.tcl).
+# diodes, but the diode rounds repair with a 10% margin: a FIXED clock net that gets a diode here
+# stays open, since the router reads wire types once per session (clock_route.tcl; six nets in
+# the first version of step 2). Step 3, in a session of its own, routes those nets again unfixed.
 source [file join [file dirname [info script]] eco_session.tcl]
 
 set step $::env(ECO_ROUTE_STEP)
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
-if {$step == 2} {
-    set marked [dict create]
-    set file [open $::env(REPORTS_DIR)/$::env(ECO_PREVIOUS_STEM)_drc.rpt]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] { dict set marked $name 1 }
+# The nets to route again: those in the previous step's markers (step 2), or the FIXED clock nets
+# that got diodes there (step 3).
+if {$step > 1} {
+    set again [dict create]
+    set file [open $::env(REPORTS_DIR)/$::env(ECO_PREVIOUS_STEM)_[expr {$step == 2 ? "drc.rpt" : "open.txt"}]]
+    set text [read $file]
     close $file
-    set clock_marked 0
-    foreach name [dict keys $marked] {
+    if {$step == 2} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set again $name 1 }
+    } else {
+        foreach name [split [string trim $text] \n] { if {$name ne ""} { dict set again $name 1 } }
+    }
+    set clock_again 0
+    foreach name [dict keys $again] {
         set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL"} { utl::error FLW 977 "ECO route step $step: no net $name." }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        if {$name in $clock_names} { incr clock_marked }
+        if {$name in $clock_names} { incr clock_again }
     }
-    utl::info FLW 976 "ECO route step 2: [dict size $marked] nets in step 1's router markers routed again, $clock_marked of them non-leaf clock nets, unfixed."
+    utl::info FLW 976 "ECO route step $step: [dict size $again] nets routed again, $clock_again of them non-leaf clock nets, unfixed."
 }
 route_eco $block $route_args
 
 if {$step == 2} {
     diode_rounds $block 3 $clock_names $route_args ECO
+    set file [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_open.txt w]
+    puts $file [join $::fixed_with_diodes \n]
+    close $file
+}
+if {$step == 3} {
     check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
 }
 report_placement_check
@@ -43,7 +56,9 @@ foreach name $clock_names {
 }
 utl::info FLW 974 "ECO route step $step: $low segments of non-leaf clock nets below met3 beyond their pins."
 
-if {![design_is_routed]} {
+if {$step == 2 && [llength $::fixed_with_diodes] > 0} {
+    utl::info FLW 978 "ECO route step 2: [llength $::fixed_with_diodes] FIXED clock nets with new diodes left to step 3."
+} elseif {![design_is_routed]} {
     utl::error FLW 982 "ECO: the design has unrouted nets."
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -104,7 +104,9 @@ eco: route
 	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	        ECO_INPUT=5_2_eco_clock4.odb ECO_STEM=5_2_eco_route ECO_OUTPUT=5_2_eco_routed.odb ECO_ROUTE_STEP=1 && \
 	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route2 \
-	        ECO_INPUT=5_2_eco_routed.odb ECO_STEM=5_2_eco_route2 ECO_PREVIOUS_STEM=5_2_eco_route ECO_OUTPUT=5_2_eco.odb ECO_ROUTE_STEP=2)
+	        ECO_INPUT=5_2_eco_routed.odb ECO_STEM=5_2_eco_route2 ECO_PREVIOUS_STEM=5_2_eco_route ECO_OUTPUT=5_2_eco_diodes.odb ECO_ROUTE_STEP=2 && \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route3 \
+	        ECO_INPUT=5_2_eco_diodes.odb ECO_STEM=5_2_eco_route3 ECO_PREVIOUS_STEM=5_2_eco_route2 ECO_OUTPUT=5_2_eco.odb ECO_ROUTE_STEP=3)
 
 # The post-route fixes on the ECO's routed database, and a clock repair round on their new clock
 # nets (eco_clock.tcl), write the 5_2_route.odb that fill takes.
@@ -112,7 +114,7 @@ eco-fix: eco
 	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_fixed.odb $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl) && \
 	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_fix_clock \
-	        ECO_INPUT=5_2_fixed.odb ECO_STEM=5_2_fix_clock ECO_OUTPUT=5_2_route.odb CLOCK_ROUND=1 CLOCK_REPAIR=1 && \
+	        ECO_INPUT=5_2_fixed.odb ECO_STEM=5_2_fix_clock ECO_OUTPUT=5_2_route.odb CLOCK_ROUND=1 CLOCK_REPAIR=1 CLOCK_OPEN_STEM=5_2_fix && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
