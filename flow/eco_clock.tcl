@@ -10,13 +10,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set repair [expr {[info exists ::env(CLOCK_REPAIR)] && $::env(CLOCK_REPAIR)}]
 if {$repair} {
-    # The FIXED clock nets that got diodes in the ECO fix stage were left open there; they lose
-    # their wires and are routed here with the others.
+    # The FIXED clock nets that got diodes in the ECO fix stage were left open there: the diodes
+    # they do not reach go, and the nets still over the antenna ratio lose their wires and are
+    # routed here with the others.
     set file [open $::env(REPORTS_DIR)/$::env(CLOCK_OPEN_STEM)_open.txt]
     set open_nets [split [string trim [read $file]] \n]
     close $file
-    foreach name $open_nets {
-        if {$name eq ""} continue
+    foreach name [eco_release_diodes $block $open_nets "ECO fix clock repair"] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }

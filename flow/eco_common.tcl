@@ -212,23 +212,26 @@ set ::fixed_with_diodes {}
 proc diode_rounds {block rounds clock_names route_args label} {
     # The antenna check and repair take a FIXED wire for an unrouted net and build one from the
     # global route (ANT-0016 on core_clk in a trial of the ECO stage), so the FIXED clock nets are
-    # ROUTED meanwhile. The router of this session read them FIXED before and keeps them so.
+    # ROUTED while they run, and FIXED again before the router runs: the router rewrites every
+    # wire that is not FIXED in the database from its own copy, in which these nets are FIXED and
+    # have no wire to write (a first version lost 926 of the 932 clock nets' wires that way).
     set fixed {}
     foreach name $clock_names {
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL" && [$wire length] > 0 && [$net getWireType] eq "FIXED"} {
-            wire_set_type $net ROUTED
             lappend fixed $name
         }
     }
     for {set round 1} {$round <= $rounds} {incr round} {
+        foreach name $fixed { wire_set_type [$block findNet $name] ROUTED }
         set violations [check_antennas]
         utl::info FLW 981 "$label, diode round $round: $violations nets over the antenna ratio."
-        if {$violations == 0} break
         set before [dict create]
         foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-        if {![repair_antennas -ratio_margin 10]} break
+        set repaired [expr {$violations > 0 && [repair_antennas -ratio_margin 10]}]
+        foreach name $fixed { wire_set_type [$block findNet $name] FIXED }
+        if {!$repaired} break
         legalize_new_cells $block $before
         global_connect
         set diode_nets [dict create]
@@ -243,7 +246,7 @@ proc diode_rounds {block rounds clock_names route_args label} {
         # once per session (clock_route.tcl): a diode on it would stay open.
         foreach net [dict values $diode_nets] {
             if {[$net getName] in $fixed && [$net getName] ni $::fixed_with_diodes} {
-                utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got a diode; it is routed again in a session of its own."
+                utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got a diode, which the router leaves open here."
                 lappend ::fixed_with_diodes [$net getName]
             }
         }
@@ -251,10 +254,76 @@ proc diode_rounds {block rounds clock_names route_args label} {
         utl::info FLW 984 "$label, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
         route_eco $block $route_args
     }
-    foreach name $fixed {
-        if {$name in $::fixed_with_diodes} continue
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$wire length] > 0} { wire_set_type $net FIXED }
+}
+
+# FIXED CLOCK NETS WITH DIODES
+# In a session of its own after the diode rounds: a diode that a FIXED clock net's wire does not
+# reach is taken out again, and the net stays FIXED if the antenna check (no margin) then finds it
+# within the ratio. The others are returned, to be routed again. Routing all such nets again
+# unfixed put 285 segments below met3 on 16 nets in a first version of the ECO stage.
+proc eco_wire_reaches {net iterm} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set box [$iterm getBBox]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape xMax] >= [$box xMin] && [$shape xMin] <= [$box xMax]
+                && [$shape yMax] >= [$box yMin] && [$shape yMin] <= [$box yMax]} { return 1 }
+        }
     }
+    return 0
+}
+
+proc eco_release_diodes {block names label} {
+    set removed 0
+    set again {}
+    set count 0
+    foreach name $names {
+        if {$name eq ""} continue
+        incr count
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 977 "$label: no net $name." }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire length] == 0} { lappend again $name; continue }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match *diode* [[$inst getMaster] getName]]} continue
+            if {[eco_wire_reaches $net $iterm]} continue
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        # The antenna check reads the wire only when it is ROUTED. A check that cannot run
+        # counts as a miss.
+        wire_set_type $net ROUTED
+        if {[catch {check_antennas -net $name} violations]} { set violations 1 }
+        if {$violations > 0} {
+            lappend again $name
+        } else {
+            wire_set_type $net FIXED
+        }
+    }
+    utl::info FLW 976 "$label: $removed diodes that $count FIXED clock nets do not reach taken out; [llength $again] nets still over the antenna ratio to be routed again."
+    return $again
+}
+
+# Runs a script with the FIXED non-leaf clock nets ROUTED, for the antenna tools (see
+# diode_rounds), and FIXED again afterwards, before any router runs. Returns the script's result.
+proc with_clock_nets_routed {block script} {
+    set fixed {}
+    foreach net [clock_guides_nonleaf_nets $block] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire length] > 0 && [$net getWireType] eq "FIXED"} {
+            wire_set_type $net ROUTED
+            lappend fixed $net
+        }
+    }
+    set failed [catch {uplevel 1 $script} result]
+    foreach net $fixed { wire_set_type $net FIXED }
+    if {$failed} { error $result }
+    return $result
 }

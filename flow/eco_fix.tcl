@@ -515,14 +515,14 @@ proc fix_round_antennas {} {
 # RUN
 fix_reroute $block fix_round_timing $route_args timing
 set ::antenna_pins {}
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
+set violations [with_clock_nets_routed $block {check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt}]
 utl::info FLW 957 "ECO fix: $violations nets over the antenna ratio after the timing round."
 if {$violations > 0} {
     set ::antenna_pins [antenna_report_pins $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
     fix_reroute $block fix_round_antennas $route_args antennas
 }
 diode_rounds $block 2 [lmap net [clock_guides_nonleaf_nets $block] {$net getName}] $route_args "ECO fix"
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
+with_clock_nets_routed $block {check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt}
 report_placement_check
 report_worst_slack -max
 report_worst_slack -min

@@ -14,29 +14,34 @@ set step $::env(ECO_ROUTE_STEP)
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
-# The nets to route again: those in the previous step's markers (step 2), or the FIXED clock nets
-# that got diodes there (step 3).
-if {$step > 1} {
-    set again [dict create]
-    set file [open $::env(REPORTS_DIR)/$::env(ECO_PREVIOUS_STEM)_[expr {$step == 2 ? "drc.rpt" : "open.txt"}]]
-    set text [read $file]
+set route_again {}
+if {$step == 3} {
+    set file [open $::env(REPORTS_DIR)/$::env(ECO_PREVIOUS_STEM)_open.txt]
+    set route_again [eco_release_diodes $block [split [string trim [read $file]] \n] "ECO route step 3"]
     close $file
-    if {$step == 2} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set again $name 1 }
-    } else {
-        foreach name [split [string trim $text] \n] { if {$name ne ""} { dict set again $name 1 } }
-    }
+}
+# The nets to route again: those in the previous step's markers (step 2), or those of step 3.
+if {$step == 2} {
+    set again [dict create]
+    set file [open $::env(REPORTS_DIR)/$::env(ECO_PREVIOUS_STEM)_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] { dict set again $name 1 }
+    close $file
+    set route_again [dict keys $again]
+}
+if {[llength $route_again] > 0} {
     set clock_again 0
-    foreach name [dict keys $again] {
+    foreach name $route_again {
         set net [$block findNet $name]
         if {$net eq "NULL"} { utl::error FLW 977 "ECO route step $step: no net $name." }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         if {$name in $clock_names} { incr clock_again }
     }
-    utl::info FLW 976 "ECO route step $step: [dict size $again] nets routed again, $clock_again of them non-leaf clock nets, unfixed."
+    utl::info FLW 976 "ECO route step $step: [llength $route_again] nets routed again, $clock_again of them non-leaf clock nets, unfixed."
 }
-route_eco $block $route_args
+if {$step == 1 || [llength $route_again] > 0} {
+    route_eco $block $route_args
+}
 
 if {$step == 2} {
     diode_rounds $block 3 $clock_names $route_args ECO
@@ -45,7 +50,7 @@ if {$step == 2} {
     close $file
 }
 if {$step == 3} {
-    check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
+    with_clock_nets_routed $block {check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt}
 }
 report_placement_check
 
