@@ -139,7 +139,9 @@ proc clock_route_low_segments {net reach} {
 
 # met1 and met2 blockages, except the grid cells that meet a pin box of the given nets widened by
 # the window. With local 0 they cover the die; otherwise only each net's own pin area, widened
-# by the margin, so that the wires of other nets further away are not touched.
+# by the margin, so that the wires of other nets further away are not touched. With local 2 a
+# net whose pins span more than 60 um gets no blockage area: in a routed design its area would
+# cover the met1 and met2 of every signal net across it.
 proc clock_route_window_blockages {block nets window_um local} {
     set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
@@ -169,6 +171,7 @@ proc clock_route_window_blockages {block nets window_um local} {
             set y0 [lindex [lsort -integer [lmap b $boxes {$b yMin}]] 0]
             set x1 [lindex [lsort -integer [lmap b $boxes {$b xMax}]] end]
             set y1 [lindex [lsort -integer [lmap b $boxes {$b yMax}]] end]
+            if {$local == 2 && max($x1 - $x0, $y1 - $y0) > 60 * $dbu} continue
             lappend regions [list \
                 [expr {max(0, ($x0 - $margin - [$die xMin]) / $cellx)}] \
                 [expr {max(0, ($y0 - $margin - [$die yMin]) / $celly)}] \
@@ -339,7 +342,7 @@ proc clock_route_round {block round route_args label {repair 0}} {
         } else {
             set window [lindex $::clock_route_own_window_um [expr {min($round, [llength $::clock_route_own_window_um]) - 1}]]
             if {$repair} { set window $::clock_route_repair_window_um }
-            set blockages [clock_route_window_blockages $block $route $window 1]
+            set blockages [clock_route_window_blockages $block $route $window [expr {$repair ? 2 : 1}]]
         }
         utl::info FLW 970 "$label: [llength $route] of [llength $nets] non-leaf clock nets routed, met1 and met2 blocked by [llength $blockages] shapes outside the windows of their pins."
         route_eco $block $route_args

@@ -207,7 +207,8 @@ proc legalize_new_cells {block before} {
 # routes the nets of its diodes again on new guides, so a non-leaf clock net among them gets its
 # guides lifted again before the detailed route: in run P6, 22 such nets ended with 2.8 mm below
 # met3.
-# The FIXED clock nets that got diodes in this session, which its router leaves open.
+# The FIXED clock nets that got diodes in this session, which its router leaves open, each with
+# the names of its new diodes: {net diode diode ...}.
 set ::fixed_with_diodes {}
 proc diode_rounds {block rounds clock_names route_args label} {
     # The antenna check and repair take a FIXED wire for an unrouted net and build one from the
@@ -245,10 +246,14 @@ proc diode_rounds {block rounds clock_names route_args label} {
         # A non-leaf clock net routed in a clock round is FIXED, and the router reads wire types
         # once per session (clock_route.tcl): a diode on it would stay open.
         foreach net [dict values $diode_nets] {
-            if {[$net getName] in $fixed && [$net getName] ni $::fixed_with_diodes} {
-                utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got a diode, which the router leaves open here."
-                lappend ::fixed_with_diodes [$net getName]
+            if {[$net getName] ni $fixed} continue
+            set diodes {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![dict exists $before [$inst getName]]} { lappend diodes [$inst getName] }
             }
+            utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got [llength $diodes] diodes, which the router leaves open here."
+            lappend ::fixed_with_diodes [list [$net getName] {*}$diodes]
         }
         set lifted [lift_clock_guides $block [dict values $diode_nets]]
         utl::info FLW 984 "$label, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
@@ -257,46 +262,29 @@ proc diode_rounds {block rounds clock_names route_args label} {
 }
 
 # FIXED CLOCK NETS WITH DIODES
-# In a session of its own after the diode rounds: a diode that a FIXED clock net's wire does not
-# reach is taken out again, and the net stays FIXED if the antenna check (no margin) then finds it
-# within the ratio. The others are returned, to be routed again. Routing all such nets again
-# unfixed put 285 segments below met3 on 16 nets in a first version of the ECO stage.
-proc eco_wire_reaches {net iterm} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0 }
-    set box [$iterm getBBox]
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-        while {[$itr getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape xMax] >= [$box xMin] && [$shape xMin] <= [$box xMax]
-                && [$shape yMax] >= [$box yMin] && [$shape yMin] <= [$box yMax]} { return 1 }
-        }
-    }
-    return 0
-}
-
-proc eco_release_diodes {block names label} {
+# In a session of its own after the diode rounds: the diodes that the rounds gave a FIXED clock
+# net (lines "net diode ..." of the rounds' list) are taken out again, and the net stays FIXED if
+# the antenna check (no margin) then finds it within the ratio. The others, and listed nets with
+# no wire, are returned, to be routed again. Routing all such nets again unfixed put 285 segments
+# below met3 on 16 nets in a first version of the ECO stage.
+proc eco_release_diodes {block lines label} {
     set removed 0
     set again {}
     set count 0
-    foreach name $names {
+    foreach line $lines {
+        set diodes [lassign $line name]
         if {$name eq ""} continue
         incr count
         set net [$block findNet $name]
         if {$net eq "NULL"} { utl::error FLW 977 "$label: no net $name." }
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$wire length] == 0} { lappend again $name; continue }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![string match *diode* [[$inst getMaster] getName]]} continue
-            if {[eco_wire_reaches $net $iterm]} continue
+        foreach diode $diodes {
+            set inst [$block findInst $diode]
+            if {$inst eq "NULL"} continue
             odb::dbInst_destroy $inst
             incr removed
         }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire length] == 0} { lappend again $name; continue }
         # The antenna check reads the wire only when it is ROUTED. A check that cannot run
         # counts as a miss.
         wire_set_type $net ROUTED
@@ -307,23 +295,6 @@ proc eco_release_diodes {block names label} {
             wire_set_type $net FIXED
         }
     }
-    utl::info FLW 976 "$label: $removed diodes that $count FIXED clock nets do not reach taken out; [llength $again] nets still over the antenna ratio to be routed again."
+    utl::info FLW 976 "$label: $removed diodes of $count FIXED clock nets taken out; [llength $again] nets over the antenna ratio or without a wire to be routed again."
     return $again
-}
-
-# Runs a script with the FIXED non-leaf clock nets ROUTED, for the antenna tools (see
-# diode_rounds), and FIXED again afterwards, before any router runs. Returns the script's result.
-proc with_clock_nets_routed {block script} {
-    set fixed {}
-    foreach net [clock_guides_nonleaf_nets $block] {
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$wire length] > 0 && [$net getWireType] eq "FIXED"} {
-            wire_set_type $net ROUTED
-            lappend fixed $net
-        }
-    }
-    set failed [catch {uplevel 1 $script} result]
-    foreach net $fixed { wire_set_type $net FIXED }
-    if {$failed} { error $result }
-    return $result
 }

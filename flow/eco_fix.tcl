@@ -528,11 +528,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
-# A FIXED clock net that got a diode stays open here; the clock repair round routes it again.
+# A FIXED clock net that got a diode, or whose wire the antenna repair took, stays open here;
+# the clock repair round that follows takes it up and checks that the design is routed.
+set open $::fixed_with_diodes
+set listed [lmap line $open {lindex $line 0}]
+foreach net [clock_guides_nonleaf_nets $block] {
+    set wire [$net getWire]
+    if {($wire eq "NULL" || [$wire length] == 0) && [$net getName] ni $listed} { lappend open [list [$net getName]] }
+}
 set file [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_open.txt w]
-puts $file [join $::fixed_with_diodes \n]
+puts $file [join $open \n]
 close $file
-if {[llength $::fixed_with_diodes] == 0 && ![design_is_routed]} {
+utl::info FLW 958 "ECO fix: [llength $open] non-leaf clock nets left open for the clock repair round."
+if {[llength $open] == 0 && ![design_is_routed]} {
     utl::error FLW 959 "ECO fix: the design has unrouted nets."
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -19,6 +19,13 @@ if {$step == 3} {
     set file [open $::env(REPORTS_DIR)/$::env(ECO_PREVIOUS_STEM)_open.txt]
     set route_again [eco_release_diodes $block [split [string trim [read $file]] \n] "ECO route step 3"]
     close $file
+    # The antenna repair of step 2 can also take the wire of a FIXED clock net that it gives no
+    # diode (clock_pad_140_clock and clock_pad_296_clock in the first version of this step); the
+    # router of step 2 left them open.
+    foreach name $clock_names {
+        set wire [[$block findNet $name] getWire]
+        if {($wire eq "NULL" || [$wire length] == 0) && $name ni $route_again} { lappend route_again $name }
+    }
 }
 # The nets to route again: those in the previous step's markers (step 2), or those of step 3.
 if {$step == 2} {
