@@ -3,8 +3,6 @@
 # and nets, the count of what changed, the detailed route with its recovery from pins without
 # access points, and the legalization of new cells around locked routed cells.
 
-source [file join [file dirname [info script]] clock_route.tcl]
-
 # A failed placement check is reported, not fatal: the layout checks judge padding at sign-off.
 proc report_placement_check {} {
     if {[catch {check_placement -verbose} message]} {
@@ -207,32 +205,14 @@ proc legalize_new_cells {block before} {
 # routes the nets of its diodes again on new guides, so a non-leaf clock net among them gets its
 # guides lifted again before the detailed route: in run P6, 22 such nets ended with 2.8 mm below
 # met3.
-# The FIXED clock nets that got diodes in this session, which its router leaves open, each with
-# the names of its new diodes: {net diode diode ...}.
-set ::fixed_with_diodes {}
 proc diode_rounds {block rounds clock_names route_args label} {
-    # The antenna check and repair take a FIXED wire for an unrouted net and build one from the
-    # global route (ANT-0016 on core_clk in a trial of the ECO stage), so the FIXED clock nets are
-    # ROUTED while they run, and FIXED again before the router runs: the router rewrites every
-    # wire that is not FIXED in the database from its own copy, in which these nets are FIXED and
-    # have no wire to write (a first version lost 926 of the 932 clock nets' wires that way).
-    set fixed {}
-    foreach name $clock_names {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$wire length] > 0 && [$net getWireType] eq "FIXED"} {
-            lappend fixed $name
-        }
-    }
     for {set round 1} {$round <= $rounds} {incr round} {
-        foreach name $fixed { wire_set_type [$block findNet $name] ROUTED }
         set violations [check_antennas]
         utl::info FLW 981 "$label, diode round $round: $violations nets over the antenna ratio."
+        if {$violations == 0} break
         set before [dict create]
         foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-        set repaired [expr {$violations > 0 && [repair_antennas -ratio_margin 10]}]
-        foreach name $fixed { wire_set_type [$block findNet $name] FIXED }
-        if {!$repaired} break
+        if {![repair_antennas -ratio_margin 10]} break
         legalize_new_cells $block $before
         global_connect
         set diode_nets [dict create]
@@ -243,58 +223,8 @@ proc diode_rounds {block rounds clock_names route_args label} {
                 if {$net ne "NULL" && [$net getName] in $clock_names} { dict set diode_nets [$net getName] $net }
             }
         }
-        # A non-leaf clock net routed in a clock round is FIXED, and the router reads wire types
-        # once per session (clock_route.tcl): a diode on it would stay open.
-        foreach net [dict values $diode_nets] {
-            if {[$net getName] ni $fixed} continue
-            set diodes {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![dict exists $before [$inst getName]]} { lappend diodes [$inst getName] }
-            }
-            utl::warn FLW 975 "$label, diode round $round: the FIXED clock net [$net getName] got [llength $diodes] diodes, which the router leaves open here."
-            lappend ::fixed_with_diodes [list [$net getName] {*}$diodes]
-        }
         set lifted [lift_clock_guides $block [dict values $diode_nets]]
         utl::info FLW 984 "$label, diode round $round: $lifted guides of [dict size $diode_nets] non-leaf clock nets with new diodes moved to met3 and met4."
         route_eco $block $route_args
     }
-}
-
-# FIXED CLOCK NETS WITH DIODES
-# In a session of its own after the diode rounds: the diodes that the rounds gave a FIXED clock
-# net (lines "net diode ..." of the rounds' list) are taken out again, and the net stays FIXED if
-# the antenna check (no margin) then finds it within the ratio. The others, and listed nets with
-# no wire, are returned, to be routed again. Routing all such nets again unfixed put 285 segments
-# below met3 on 16 nets in a first version of the ECO stage.
-proc eco_release_diodes {block lines label} {
-    set removed 0
-    set again {}
-    set count 0
-    foreach line $lines {
-        set diodes [lassign $line name]
-        if {$name eq ""} continue
-        incr count
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { utl::error FLW 977 "$label: no net $name." }
-        foreach diode $diodes {
-            set inst [$block findInst $diode]
-            if {$inst eq "NULL"} continue
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$wire length] == 0} { lappend again $name; continue }
-        # The antenna check reads the wire only when it is ROUTED. A check that cannot run
-        # counts as a miss.
-        wire_set_type $net ROUTED
-        if {[catch {check_antennas -net $name} violations]} { set violations 1 }
-        if {$violations > 0} {
-            lappend again $name
-        } else {
-            wire_set_type $net FIXED
-        }
-    }
-    utl::info FLW 976 "$label: $removed diodes of $count FIXED clock nets taken out; [llength $again] nets over the antenna ratio or without a wire to be routed again."
-    return $again
 }

@@ -1,4 +1,15 @@
-source [file join [file dirname [info script]] eco_session.tcl]
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+# Routing layers, cuts and padding as in the global route.
+source [file join [file dirname [info script]] global_route.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] clock_guides.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
 
 # POST-ROUTE FIXES
 # The ECO stage repairs slew, capacitance and setup on the global route's parasitics and then
@@ -112,8 +123,6 @@ proc fix_reroute {block edits route_args label} {
     set lifted [lift_clock_guides $block $clock_touched]
     utl::info FLW 955 "ECO fix, $label: $edited; $changed cells new, resized or moved, [llength $touched] nets routed again, $lifted guides of [llength $clock_touched] non-leaf clock nets moved to met3 and met4."
     route_eco $block $route_args
-    # The non-leaf clock nets routed again here (skew pads and repeaters) are not FIXED and
-    # follow only their lifted guides; their wire below met3 is counted at the end.
 }
 
 # CLOCK SKEW
@@ -140,9 +149,6 @@ proc fix_clock_skew {block skew_target pad_delay read_lead} {
     set reads [dict create]
     set clk0 [dict create]
     set clk0_leaf [dict create]
-    set feeds [dict create]
-    set late_regs [dict create]
-    set launch [dict create]
     foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
@@ -150,14 +156,12 @@ proc fix_clock_skew {block skew_target pad_delay read_lead} {
         set latest [expr {max($latest, $arrival)}]
         # Up through delay cells and pads to the leaf buffer.
         set leaf ""
-        set below ""
         set at $pin
         for {set step 0} {$step < 4} {incr step} {
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $at] -filter "direction==output"]
             if {[llength $driver] != 1} break
             set cell [file dirname [get_full_name $driver]]
             if {[string match clock_leaf_* $cell]} { set leaf $cell; break }
-            set below $cell
             set at [get_pins -quiet $cell/A]
             if {[llength $at] != 1} break
         }
@@ -166,22 +170,9 @@ proc fix_clock_skew {block skew_target pad_delay read_lead} {
             set prefix [file dirname [file dirname $name]]
             dict set clk0 $prefix $arrival
             dict set clk0_leaf $prefix $leaf
-            # The cell on the leaf's net that feeds this clk0.
-            if {$leaf ne "" && $below ne ""} { dict lappend feeds $leaf $below }
-        } else {
-            if {[regexp {^(.*)/(read_data|skid)} $name -> prefix] && $leaf ne ""} {
-                if {![dict exists $reads $leaf $prefix] || [dict get $reads $leaf $prefix] < $arrival} {
-                    dict set reads $leaf $prefix $arrival
-                }
-            }
-            if {$leaf ne ""} {
-                if {![dict exists $late_regs $leaf] || [dict get $late_regs $leaf] < $arrival} { dict set late_regs $leaf $arrival }
-                # The setup slack of the paths that the register launches.
-                foreach output [get_pins -quiet -of_objects [get_cells [file dirname $name]] -filter "direction==output"] {
-                    set slack [get_property $output slack_max]
-                    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-                    if {![dict exists $launch $leaf] || [dict get $launch $leaf] > $slack} { dict set launch $leaf $slack }
-                }
+        } elseif {[regexp {^(.*)/(read_data|skid)} $name -> prefix] && $leaf ne ""} {
+            if {![dict exists $reads $leaf $prefix] || [dict get $reads $leaf $prefix] < $arrival} {
+                dict set reads $leaf $prefix $arrival
             }
         }
         if {$leaf eq ""} continue
@@ -190,17 +181,14 @@ proc fix_clock_skew {block skew_target pad_delay read_lead} {
     }
     set threshold [expr {$latest - $skew_target}]
     set padded 0
-    set split 0
     set pads 0
     set kept 0
     dict for {leaf earliest} $early {
         if {$earliest >= $threshold} continue
         set count [expr {min(2, int(ceil(($threshold - $earliest) / $pad_delay)))}]
-        # As many pads as the leaf's late sinks and read registers allow, the pads after the leaf
-        # taking over its whole net.
-        set whole 0
-        for {set n $count} {$n > 0} {incr n -1} {
-            set delay [expr {$n * $pad_delay}]
+        # As many pads as the leaf's late sinks and read registers allow.
+        while {$count > 0} {
+            set delay [expr {$count * $pad_delay}]
             set fits [expr {[dict get $late $leaf] + $delay <= $latest}]
             if {[dict exists $reads $leaf]} {
                 dict for {prefix arrival} [dict get $reads $leaf] {
@@ -209,53 +197,19 @@ proc fix_clock_skew {block skew_target pad_delay read_lead} {
                     if {[dict get $clk0 $prefix] - ($arrival + $delay) < $read_lead} { set fits 0 }
                 }
             }
-            if {$fits} { set whole $n; break }
+            if {$fits} break
+            incr count -1
         }
-        # A leaf that also feeds a macro's clk0 is often held back by that clk0, its latest sink:
-        # run P8's earliest sinks were the read registers of u_bank5 and u_bank6 at 4.10 ns, on the
-        # leaves of their own clk0 pins at 4.75 and 4.65 ns. The pads then take over only the
-        # registers of the leaf and leave its clk0 feeds on the leaf, where the registers' lead on
-        # every clk0, their launch slack and the latest pin allow.
-        set part 0
-        if {[dict exists $feeds $leaf] && [dict exists $late_regs $leaf]} {
-            for {set n $count} {$n > $whole} {incr n -1} {
-                set delay [expr {$n * $pad_delay}]
-                set fits [expr {[dict get $late_regs $leaf] + $delay <= $latest}]
-                if {![dict exists $launch $leaf] || [dict get $launch $leaf] < $delay + $pad_delay} { set fits 0 }
-                if {[dict exists $reads $leaf]} {
-                    dict for {prefix arrival} [dict get $reads $leaf] {
-                        if {![dict exists $clk0 $prefix]} { set fits 0; continue }
-                        if {[dict get $clk0 $prefix] - ($arrival + $delay) < $read_lead} { set fits 0 }
-                    }
-                }
-                if {$fits} { set part $n; break }
-            }
-        }
-        if {$whole == 0 && $part == 0} { incr kept; continue }
-        set output [[$block findInst $leaf] findITerm X]
-        if {$part > 0} {
-            set net_name [[$output getNet] getName]
-            set loads {}
-            foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-                if {[file dirname [get_full_name $load]] ni [dict get $feeds $leaf]} { lappend loads $load }
-            }
-            for {set k 0} {$k < $part} {incr k} {
-                set pad [fix_insert $net_name sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad $loads]
-                [[$pad findITerm X] getNet] setSigType CLOCK
-                set loads [list [fix_pin [$pad findITerm A]]]
-                incr pads
-            }
-            incr split
-        } else {
-            for {set k 0} {$k < $whole} {incr k} {
-                set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad]
-                [[$pad findITerm A] getNet] setSigType CLOCK
-                incr pads
-            }
+        if {$count == 0} { incr kept; continue }
+        for {set k 0} {$k < $count} {incr k} {
+            set output [[$block findInst $leaf] findITerm X]
+            set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad]
+            [[$pad findITerm A] getNet] setSigType CLOCK
+            incr pads
         }
         incr padded
     }
-    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_16 (%d of them for their registers only), %d left for their late sinks or read registers" $latest $padded $threshold $pads $split $kept]
+    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_16, %d left for their late sinks or read registers" $latest $padded $threshold $pads $kept]
 }
 
 # SLEW
@@ -494,6 +448,22 @@ proc fix_round_timing {} {
 # and drives the pin over a short net. A clock pin, or a pin with less than 0.5 ns of setup
 # slack at the slow corner, is left to the diode round that follows.
 set antenna_setup_room 0.5 ;# ns
+proc fix_antenna_pins {report} {
+    set pins {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} { set pin ""; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins [list $net $pin]] < 0} {
+            lappend pins [list $net $pin]
+        }
+    }
+    close $file
+    return $pins
+}
+
 proc fix_round_antennas {} {
     global block antenna_setup_room
     set buffered 0
@@ -515,32 +485,20 @@ proc fix_round_antennas {} {
 # RUN
 fix_reroute $block fix_round_timing $route_args timing
 set ::antenna_pins {}
-set violations [with_clock_nets_routed $block {check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt}]
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
 utl::info FLW 957 "ECO fix: $violations nets over the antenna ratio after the timing round."
 if {$violations > 0} {
-    set ::antenna_pins [antenna_report_pins $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
+    set ::antenna_pins [fix_antenna_pins $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_before.rpt]
     fix_reroute $block fix_round_antennas $route_args antennas
 }
 diode_rounds $block 2 [lmap net [clock_guides_nonleaf_nets $block] {$net getName}] $route_args "ECO fix"
-with_clock_nets_routed $block {check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
 report_placement_check
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
-# A FIXED clock net that got a diode, or whose wire the antenna repair took, stays open here;
-# the clock repair round that follows takes it up and checks that the design is routed.
-set open $::fixed_with_diodes
-set listed [lmap line $open {lindex $line 0}]
-foreach net [clock_guides_nonleaf_nets $block] {
-    set wire [$net getWire]
-    if {($wire eq "NULL" || [$wire length] == 0) && [$net getName] ni $listed} { lappend open [list [$net getName]] }
-}
-set file [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_open.txt w]
-puts $file [join $open \n]
-close $file
-utl::info FLW 958 "ECO fix: [llength $open] non-leaf clock nets left open for the clock repair round."
-if {[llength $open] == 0 && ![design_is_routed]} {
+if {![design_is_routed]} {
     utl::error FLW 959 "ECO fix: the design has unrouted nets."
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

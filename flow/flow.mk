@@ -68,8 +68,8 @@ place: global-place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_session.tcl eco_common.tcl eco.tcl eco_clock.tcl eco_route.tcl clock_guides.tcl clock_route.tcl clock_rebalance.tcl)
-ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_session.tcl eco_common.tcl eco_fix.tcl eco_clock.tcl clock_guides.tcl clock_route.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_common.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
+ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_common.tcl eco_fix.tcl clock_guides.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco_fix $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
@@ -88,33 +88,14 @@ route: grt
 eco_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(4) RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
 
-# The ECO's repair and global route (eco.tcl) write 5_2_eco_guides.odb; the non-leaf clock nets
-# are then routed alone in rounds, a session each (eco_clock.tcl), and every other net last.
-# $(1) round, $(2) database read, $(3) database written
-eco_clock_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock$(1) \
-	ECO_INPUT=$(2) ECO_STEM=5_2_eco_clock$(1) ECO_OUTPUT=$(3) CLOCK_ROUND=$(1)
-
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
-	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_eco_guides.odb,eco.tcl) && \
-	    $(call eco_clock_round,1,5_2_eco_guides.odb,5_2_eco_clock1.odb) && \
-	    $(call eco_clock_round,2,5_2_eco_clock1.odb,5_2_eco_clock2.odb) && \
-	    $(call eco_clock_round,3,5_2_eco_clock2.odb,5_2_eco_clock3.odb) && \
-	    $(call eco_clock_round,4,5_2_eco_clock3.odb,5_2_eco_clock4.odb) && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-	        ECO_INPUT=5_2_eco_clock4.odb ECO_STEM=5_2_eco_route ECO_OUTPUT=5_2_eco_routed.odb ECO_ROUTE_STEP=1 && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route2 \
-	        ECO_INPUT=5_2_eco_routed.odb ECO_STEM=5_2_eco_route2 ECO_PREVIOUS_STEM=5_2_eco_route ECO_OUTPUT=5_2_eco_diodes.odb ECO_ROUTE_STEP=2 && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route3 \
-	        ECO_INPUT=5_2_eco_diodes.odb ECO_STEM=5_2_eco_route3 ECO_PREVIOUS_STEM=5_2_eco_route2 ECO_OUTPUT=5_2_eco.odb ECO_ROUTE_STEP=3)
+	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_eco.odb,eco.tcl))
 
-# The post-route fixes on the ECO's routed database, and a clock repair round on their new clock
-# nets (eco_clock.tcl), write the 5_2_route.odb that fill takes.
+# The post-route fixes on the ECO's routed database write the 5_2_route.odb that fill takes.
 eco-fix: eco
-	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_fixed.odb $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl) && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_fix_clock \
-	        ECO_INPUT=5_2_fixed.odb ECO_STEM=5_2_fix_clock ECO_OUTPUT=5_2_route.odb CLOCK_ROUND=1 CLOCK_REPAIR=1 CLOCK_OPEN_STEM=5_2_fix && \
+	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_route.odb,eco_fix.tcl) && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
