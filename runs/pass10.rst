@@ -98,13 +98,13 @@ The ECO stage ran under ``make eco`` from 04:34 with the inputs of fac3f83 for i
 
 - Route step 1 (every other net around the FIXED clock nets, 12 threads): 0 to 5 markers in 15.8 minutes. The 5 markers are met1 shorts and one spacing between signal pins and two FIXED clock nets (fifo entry clock leaves in u_stream_in) whose met1 inside a pin window stands at the signal pin's access. The 4 clock nets unfixed by round 4, routed with the rest, put 14 segments below met3.
 - Route step 2, first version: the diode rounds stopped with ANT-0016 on core_clk: with every clock net FIXED, the antenna repair built its wires from the global route. Second version, with the FIXED clock nets ROUTED for the whole diode round: the router then rewrote every wire that was not FIXED in the database from its own copy, in which those nets are FIXED and have no wire, and 926 of the 932 clock nets lost their wires (found by counting the wires of step 2's database). Third version, ROUTED only while the antenna check and repair run: 0 markers after the rerouted marker nets, diode rounds of 434, 26 and 3 nets over the ratio; the repair (10% margin) gave 9 diodes to 7 FIXED clock nets, which the router of that session leaves open, and took the wires of two FIXED clock pad nets (clock_pad_140_clock, clock_pad_296_clock) without giving them a diode.
-- Route step 3: routing the 16 nets of the second version's list again unfixed put 285 segments below met3. Taking out the diodes that the wire reaches by shape overlap found only 2 of the 9 (a clock wire passes over a diode placed beside the pin it protects), and the two pad nets stayed open. Taking out the 9 listed diodes kept 6 of the 7 nets FIXED within the ratio and routed 3 nets again, but that route stood at 2,140 markers after its first passes; after the recovery from a pin without access point (clock_leaf_76/X) moved 13 cells, it stood at 2,189 after nine more passes (893 met1 shorts, 414 met1 spacing, 358 met3 spacing, 273 met3 shorts, spread over the layout). Its cause was not found in this session; the run was stopped there.
+- Route step 3: routing the 16 nets of the second version's list again unfixed put 285 segments below met3. Taking out the diodes that the wire reaches by shape overlap found only 2 of the 9 (a clock wire passes over a diode placed beside the pin it protects), and the two pad nets stayed open. Taking out the 9 listed diodes kept 6 of the 7 nets FIXED within the ratio and routed 3 nets again, but that route stood at 2,140 markers after its first passes; after the recovery from a pin without access point (clock_leaf_76/X) moved 13 cells, it stood at 2,189 after nine more passes (893 met1 shorts, 414 met1 spacing, 358 met3 spacing, 273 met3 shorts, spread over the layout). The run was stopped there. A probe then routed step 2's database in a new session with no change at all: it too started at 2,187 markers, every one of them on one of 83 clock nets (clock_leaf_76_clock 226, clock_leaf_71_clock 222, clock_leaf_241_clock 214). Step 2's own router had ended its diode rounds at 0 markers, so the clock wires in step 2's database are not those its router held. The likely cause, not shown wire by wire: while the FIXED clock nets were ROUTED for the antenna repair, the repair edited their wires (it took the two pad nets' wires outright), the nets were then FIXED again with the edited wires, and the router of that session, which kept its own FIXED copies, neither saw nor rewrote them.
 
 Diagnosis
 ---------
 
 - The clock rounds work: with the router's copy of the design taken into account, windows around the pins leave only the climb below met3, and a few rounds with windows around a net's own pins clear the dense entry buffers near the channel's mouth. 0.75 um windows were too tight for two nets there (10 markers); 1.0 um left none.
-- FIXED nets and the antenna tools do not go together in one session: the router reads wire types at its first run, the antenna check and repair treat FIXED wires as unrouted, and a diode on a FIXED net stays open. The clock rounds' own antenna step checks without margin while the diode rounds repair with 10%, so nets near the limit get diodes afterwards. A next version should give the clock rounds the same margin as the diode rounds, so that no FIXED net needs a diode later, and find the cause of step 3's markers before the run goes on.
+- FIXED nets and the antenna tools do not go together in one session: the router reads wire types at its first run, the antenna check and repair treat FIXED wires as unrouted, the repair edits wires that it is shown as ROUTED, and a diode on a FIXED net stays open. The clock rounds' own antenna step checks without margin while the diode rounds repair with 10%, so nets near the limit get diodes afterwards. A next version should give the clock rounds the same margin as the diode rounds, so that no FIXED net needs a diode later, and keep the FIXED clock nets out of the antenna repair's reach (FIXED, and the repair's wire building for them avoided) rather than show them to it as ROUTED.
 - Skew: a dry run of the ECO fix stage's skew step on P8's ECO database (the stage's procedures read from the script, run on a copy) padded 36 leaves, one of them for its registers only, and left 12: each holds read-data registers at 4.10 to 4.23 ns whose clk0 arrives only 0.27 to 0.55 ns later, so a 0.25 ns pad would take their lead under the 0.3 ns kept at ss. The latest sinks of P8's final layout are the clk0 pins themselves (4.75 to 4.84 ns, u_coef's the latest); the registers reach at most 4.66 ns.
 
 CI
