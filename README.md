@@ -46,7 +46,7 @@ Closed:
 
 RTL freeze: the RTL of commit a1c4cae is frozen. The open items below are taken on in the constraints and the layout. A later RTL change needs a reason from a report, a review or a failing test. The frozen outline is the macro-row outline: the core is 5 x 683.10 + 4 x 20 = 3495.54 um wide, the 1.5:1 aspect makes it 2320.16 um tall (8.110 mm2, die 3515.78 x 2341.92 um, 8.234 mm2 with the 10 um ring), and utilization is 45.1% placed. The 45% rule alone would give a core of 7.725 mm2, which cannot hold the macro rows.
 
-Open (signoff/pending, runs/pass8.rst, runs/pass9.rst):
+Open (signoff/pending, runs/pass8.rst, runs/pass9.rst, runs/pass10.rst):
 - Clock tree: 4.84 ns insertion and 0.755 ns skew against 3.5 and 0.7 ns at ss, with sign-off's extraction rules. The latest pin is u_coef's clk0, 3.37 mm from the port: the port and its channel wire take 0.47 ns, two entry buffers 1.06 ns and three trunk stages 1.58 ns to the coarse gate, and below it the coarse gate, level buffer, leaf buffer and a `clkbuf_4` for clk0 take 1.73 ns. No cell can stand at the pin, because the channel between u_bank1 and u_bank2 is blocked and has no rows. The earliest sinks are read-data registers at 4.09 ns, whose lead on their clk0 keeps their leaves unpadded. Computed from the kit's ss tables, even a tree with 1.5 mm trunk segments and fine gates driving their registers directly comes to about 3.66 ns with the late derate, while the port costs 0.43 ns instead of the plan's 0.15 ns (runs/pass9.rst).
 - Non-leaf clock wires: 2.56 mm remain below met3 in 351 segments, 248 of them shorter than 10 um. The detailed router lays 265 of them inside the nets' lifted met3 and met4 guides and 72 (0.85 mm) outside every guide of their net, and it takes no layer range for a single net. The clock-layer fault of sign-off's faults check cannot show its catch while the clean layout fails that check. Of the 351 segments, 83 lie on 25 nets that drive registers as well as one tree cell (ten leaf nets that also feed a clk0 buffer, fifteen fe_clk leaf nets with the tree builder's dummy loads). P9 took those apart and still had 274 segments. Run P10 found that the detailed router keeps its own copy of the design from its first run in a session, so that blockages and wire types changed later in that session are not seen. Routed first and alone, each round in a session of its own, with met1 and met2 blocked outside small windows around their pins, the non-leaf clock nets kept 2 segments below met3 after three rounds on P10's ECO database. Routed FIXED around them, the other nets converged to 5 markers; but the antenna diode rounds cannot give FIXED nets diodes in the same session, and the last route step, which takes those diodes off again, stood at 2,189 markers when it was stopped, all of them on clock nets whose FIXED wires the antenna repair had likely edited while they were shown to it as ROUTED (runs/pass10.rst). The next step is to give the clock rounds the diode rounds' 10% antenna margin and keep the FIXED clock nets out of the antenna repair.
 - The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them. P9 connected each cell before holding it, and that change went back with P9's tree stage.
