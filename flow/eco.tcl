@@ -1,16 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
-load_design $::env(ECO_INPUT) 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-# Routing layers, cuts and padding as in the global route.
-source [file join [file dirname [info script]] global_route.tcl]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-remove_fillers
-# The stage scripts of the flow set these; without them the repair chose probe cells.
-set_dont_use $::env(DONT_USE_CELLS)
-
-source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # PARASITICS OF THE ROUTED WIRES
 # From eco_extract.tcl, run on the same database in a session of its own: the slow corner
@@ -43,13 +31,8 @@ report_placement_check
 # (clock_guides.tcl), because the global router leaves them on met1 and met2 as well. In a trial
 # of this full-reroute stage on P4's routed database the detailed route converged to 0 markers
 # with the guides of 882 clock nets moved and met no pin without an access point; in run P4's
-# partial-reroute ECO it had stopped on seven tree-buffer outputs (DRT-1231). ECO_CLOCK_REROUTE=0
-# turns the move off for trials; the stage record does not see the variable.
-set clock_reroute [expr {![info exists ::env(ECO_CLOCK_REROUTE)] || $::env(ECO_CLOCK_REROUTE)}]
-if {$clock_reroute} {
-    source [file join [file dirname [info script]] clock_guides.tcl]
-    set clock_nets [clock_guides_nonleaf_nets $block]
-}
+# partial-reroute ECO it had stopped on seven tree-buffer outputs (DRT-1231).
+set clock_nets [clock_guides_nonleaf_nets $block]
 
 # Every signal wire is removed and the whole design is routed again. Routing only the touched
 # nets stopped the router in run P4 on pins that it found no access point for (DRT-1231) among
@@ -101,21 +84,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 report_placement_check
 utl::info FLW 989 "ECO after the repair on the global route: [eco_changes $block $cell_before $net_before]."
-if {$clock_reroute} {
-    utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
-}
+utl::info FLW 987 "ECO: [lift_clock_guides $block $clock_nets] guides of [llength $clock_nets] non-leaf clock nets moved to met3 and met4."
 repair_antennas -jumper_only -ratio_margin 30
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-route_eco $block $route_args
-
-set clock_names [expr {$clock_reroute ? [lmap net $clock_nets {$net getName}] : {}}]
-diode_rounds $block 3 $clock_names $route_args ECO
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
-report_placement_check
-
-if {![design_is_routed]} {
-    utl::error FLW 982 "ECO: the design has unrouted nets."
-}
+# The detailed route follows in sessions of their own: the non-leaf clock nets first, in rounds
+# (eco_clock.tcl, clock_route.tcl), then every other net (eco_route.tcl).
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

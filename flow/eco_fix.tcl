@@ -1,15 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
-load_design $::env(ECO_INPUT) 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-# Routing layers, cuts and padding as in the global route.
-source [file join [file dirname [info script]] global_route.tcl]
-source [file join [file dirname [info script]] eco_common.tcl]
-source [file join [file dirname [info script]] clock_guides.tcl]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_session.tcl]
+source [file join [file dirname [info script]] eco_route_procs.tcl]
 
 # POST-ROUTE FIXES
 # The ECO stage repairs slew, capacitance and setup on the global route's parasitics and then

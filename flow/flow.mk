@@ -31,7 +31,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROO
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
 # Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
-LATE_STAGES = cts grt route eco eco_fix final
+LATE_STAGES = cts grt route eco eco_clock eco_route eco_diodes eco_fix final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (sha256sum $(2); \
@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-fix final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-fix final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -68,8 +68,13 @@ place: global-place
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_common.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
-ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_common.tcl eco_fix.tcl clock_guides.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_session.tcl eco_common.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
+ECO_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_session.tcl eco_common.tcl eco_route_procs.tcl clock_guides.tcl clock_route.tcl)
+ECO_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_clock.tcl
+ECO_REPAIR_COMMON = $(ECO_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,clock_repair.tcl eco_clock_repair.tcl)
+ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/eco_clock $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_route.tcl
+ECO_DIODES_INPUTS = $(FLOW_STAMPS)/eco_route $(ECO_REPAIR_COMMON) $(FLOW_ROOT)/flow/eco_diodes.tcl
+ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco_diodes $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_fix.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco_fix $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
@@ -88,14 +93,50 @@ route: grt
 eco_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(4) RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
 
+# The ECO's repair and global route on the routed wires' parasitics (eco.tcl) write
+# 5_2_eco_guides.odb; its detailed route follows in the stages below.
 eco: route
-	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
-	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_eco.odb,eco.tcl))
+	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_eco_guides.odb,rm -f $(FLOW_RESULTS)/5_2_eco_guides.odb && \
+	    $(call eco_round,5_2_detail.odb,5_2_eco,5_2_eco_guides.odb,eco.tcl))
 
-# The post-route fixes on the ECO's routed database write the 5_2_route.odb that fill takes.
-eco-fix: eco
+# The non-leaf clock nets are routed first and alone, a session per round (eco_clock.tcl,
+# clock_route.tcl), and stay FIXED for the route of every other net.
+# $(1) round, $(2) database read, $(3) database written, $(4) script
+eco_clock_session = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(or $(4),eco_clock.tcl) RUN_LOG_NAME_STEM=$(basename $(3)) \
+	ECO_INPUT=$(2) ECO_STEM=$(basename $(3)) ECO_OUTPUT=$(3) CLOCK_ROUND=$(1)
+eco-clock: eco
+	$(call flow_stage,eco_clock,$(ECO_CLOCK_INPUTS),$(FLOW_RESULTS)/5_2_eco_clock3.odb,rm -f $(FLOW_RESULTS)/5_2_eco_clock3.odb && \
+	    $(call eco_clock_session,1,5_2_eco_guides.odb,5_2_eco_clock1.odb) && \
+	    $(call eco_clock_session,2,5_2_eco_clock1.odb,5_2_eco_clock2.odb) && \
+	    $(call eco_clock_session,3,5_2_eco_clock2.odb,5_2_eco_clock3.odb))
+
+# Every other net is routed around the FIXED clock nets (eco_route.tcl).
+eco-route: eco-clock
+	$(call flow_stage,eco_route,$(ECO_ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_eco_routed.odb,rm -f $(FLOW_RESULTS)/5_2_eco_routed.odb && \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_routed \
+	        ECO_INPUT=5_2_eco_clock3.odb ECO_STEM=5_2_eco_routed ECO_OUTPUT=5_2_eco_routed.odb)
+
+# In a session of its own the clock nets are ROUTED again, and the route's markers and the
+# antenna diodes follow (eco_diodes.tcl); the clock repair rounds then route again, every other
+# net FIXED, the non-leaf clock nets that have wire below met3 or no wire (eco_clock_repair.tcl,
+# clock_repair.tcl).
+# $(1) stem of the databases, $(2) database read, $(3) database written
+eco_clock_repair = $(call eco_clock_session,1,$(2),$(1)_repair1.odb,eco_clock_repair.tcl) && \
+	$(call eco_clock_session,2,$(1)_repair1.odb,$(1)_repair2.odb,eco_clock_repair.tcl) && \
+	$(call eco_clock_session,3,$(1)_repair2.odb,$(1)_repair3.odb,eco_clock_repair.tcl) && \
+	cp $(FLOW_RESULTS)/$(1)_repair3.odb $(FLOW_RESULTS)/$(3)
+eco-diodes: eco-route
+	$(call flow_stage,eco_diodes,$(ECO_DIODES_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_2_eco_diodes \
+	        ECO_INPUT=5_2_eco_routed.odb ECO_STEM=5_2_eco_diodes ECO_OUTPUT=5_2_eco_diodes.odb ECO_PREVIOUS_STEM=5_2_eco_routed && \
+	    $(call eco_clock_repair,5_2_eco,5_2_eco_diodes.odb,5_2_eco.odb))
+
+# The post-route fixes on the ECO's routed database, and the clock repair rounds on the clock
+# nets that they route again, write the 5_2_route.odb that fill takes.
+eco-fix: eco-diodes
 	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_route.odb,eco_fix.tcl) && \
+	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl) && \
+	    $(call eco_clock_repair,5_2_fix,5_2_fixed.odb,5_2_route.odb) && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
