@@ -3,18 +3,20 @@
 # route (eco_route.tcl) and after the ECO fix stage (eco_fix.tcl), in which the router can move
 # clock nets again.
 
-# The windows of the three clock repair rounds. The last round sets no blockage, so that a net
-# that the windows leave in a router marker is still joined, at the cost of wire below met3.
+# The windows of the three clock repair rounds. The last round sets no blockage and routes only
+# the nets left without a wire (router markers or new diodes in the round before), so that they
+# are joined, at the cost of wire below met3; a net with wire below met3 keeps it there.
 set ::clock_route_repair_window_um {1.0 3.0 0}
 
 # CLOCK REPAIR ROUND
-# In a routed design, in a session of its own: the non-leaf clock nets that have no wire or wire
-# below met3 beyond their pins' climb lose their wires, every other routed net is FIXED before
-# the session's first route, and met1 and met2 are blocked outside windows around the pins of the
-# nets routed (the round's window; none in the last round). The router then routes only these
-# nets, around everything else. Afterwards every net is ROUTED again; a net routed here that the
-# router left in a marker loses its wire for the next round (not after the last), and a net over
-# the antenna ratio less the margin gets a diode and loses its wire for the next round.
+# In a routed design, in a session of its own: the non-leaf clock nets that have no wire, or
+# (except in the last round) wire below met3 beyond their pins' climb, lose their wires; every
+# other routed net is FIXED before the session's first route, and met1 and met2 are blocked
+# outside windows around the pins of the nets routed (the round's window; none in the last
+# round). The router then routes only these nets, around everything else. Afterwards every net is
+# ROUTED again; a net routed here that the router left in a marker loses its wire for the next
+# round (not after the last), and a net over the antenna ratio less the margin gets a diode and
+# loses its wire for the next round (not after the last).
 proc clock_repair_round {block round route_args label} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round($::clock_route_reach_um * $dbu)}]
@@ -26,7 +28,7 @@ proc clock_repair_round {block round route_args label} {
         set wire [$net getWire]
         if {$wire eq "NULL" || [$wire length] == 0} {
             lappend route $net
-        } elseif {[llength [clock_route_low_segments $net $reach]] > 0} {
+        } elseif {$window > 0 && [llength [clock_route_low_segments $net $reach]] > 0} {
             odb::dbWire_destroy $wire
             lappend route $net
         }

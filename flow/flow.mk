@@ -31,7 +31,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROO
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
 # Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
-LATE_STAGES = cts grt route eco eco_clock eco_route eco_diodes eco_fix final
+LATE_STAGES = cts grt route eco eco_clock eco_route eco_diodes eco_repair eco_fix final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (sha256sum $(2); \
@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-fix final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-repair eco-fix final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -73,8 +73,9 @@ ECO_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl glo
 ECO_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_clock.tcl
 ECO_REPAIR_COMMON = $(ECO_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,clock_repair.tcl eco_clock_repair.tcl)
 ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/eco_clock $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_route.tcl
-ECO_DIODES_INPUTS = $(FLOW_STAMPS)/eco_route $(ECO_REPAIR_COMMON) $(FLOW_ROOT)/flow/eco_diodes.tcl
-ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco_diodes $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_fix.tcl)
+ECO_DIODES_INPUTS = $(FLOW_STAMPS)/eco_route $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_diodes.tcl
+ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/eco_diodes $(ECO_REPAIR_COMMON)
+ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco_repair $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_fix.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco_fix $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
@@ -117,23 +118,26 @@ eco-route: eco-clock
 	        ECO_INPUT=5_2_eco_clock3.odb ECO_STEM=5_2_eco_routed ECO_OUTPUT=5_2_eco_routed.odb)
 
 # In a session of its own the clock nets are ROUTED again, and the route's markers and the
-# antenna diodes follow (eco_diodes.tcl); the clock repair rounds then route again, every other
-# net FIXED, the non-leaf clock nets that have wire below met3 or no wire (eco_clock_repair.tcl,
-# clock_repair.tcl).
+# antenna diodes follow (eco_diodes.tcl).
+eco-diodes: eco-route
+	$(call flow_stage,eco_diodes,$(ECO_DIODES_INPUTS),$(FLOW_RESULTS)/5_2_eco_diodes.odb,rm -f $(FLOW_RESULTS)/5_2_eco_diodes.odb && \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_2_eco_diodes \
+	        ECO_INPUT=5_2_eco_routed.odb ECO_STEM=5_2_eco_diodes ECO_OUTPUT=5_2_eco_diodes.odb ECO_PREVIOUS_STEM=5_2_eco_routed)
+
+# The clock repair rounds route again, every other net FIXED, the non-leaf clock nets that have
+# wire below met3 or no wire (eco_clock_repair.tcl, clock_repair.tcl).
 # $(1) stem of the databases, $(2) database read, $(3) database written
 eco_clock_repair = $(call eco_clock_session,1,$(2),$(1)_repair1.odb,eco_clock_repair.tcl) && \
 	$(call eco_clock_session,2,$(1)_repair1.odb,$(1)_repair2.odb,eco_clock_repair.tcl) && \
 	$(call eco_clock_session,3,$(1)_repair2.odb,$(1)_repair3.odb,eco_clock_repair.tcl) && \
 	cp $(FLOW_RESULTS)/$(1)_repair3.odb $(FLOW_RESULTS)/$(3)
-eco-diodes: eco-route
-	$(call flow_stage,eco_diodes,$(ECO_DIODES_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_2_eco_diodes \
-	        ECO_INPUT=5_2_eco_routed.odb ECO_STEM=5_2_eco_diodes ECO_OUTPUT=5_2_eco_diodes.odb ECO_PREVIOUS_STEM=5_2_eco_routed && \
+eco-repair: eco-diodes
+	$(call flow_stage,eco_repair,$(ECO_REPAIR_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
 	    $(call eco_clock_repair,5_2_eco,5_2_eco_diodes.odb,5_2_eco.odb))
 
 # The post-route fixes on the ECO's routed database, and the clock repair rounds on the clock
 # nets that they route again, write the 5_2_route.odb that fill takes.
-eco-fix: eco-diodes
+eco-fix: eco-repair
 	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl) && \
 	    $(call eco_clock_repair,5_2_fix,5_2_fixed.odb,5_2_route.odb) && \
