@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all ci function bench mutants early fourstate scan-shift gated-share check-clock idle-power cases signoff clean
+.PHONY: all ci function bench mutants early fourstate flow-tests scan-shift gated-share check-clock idle-power cases signoff clean
 
 all: place
 
@@ -18,6 +18,11 @@ cases:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# Tests of the flow's own report reading (tests/flow).
+flow-tests:
+	openroad -no_init -exit tests/flow/antenna_margin.tcl | tee build/flow_tests.log
+	grep -q 'ANTENNA MARGIN TEST PASS' build/flow_tests.log
 
 scan-shift: place
 	bash scripts/scan_shift.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/3_scan_chains.txt
@@ -39,7 +44,7 @@ early: global-place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early -j $(JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: function ci-flow early check-floorplan fourstate
+ci: function ci-flow early check-floorplan fourstate flow-tests
 
 # SIGN-OFF
 # The command's run, then the project's own checks on the final layout; every one runs, and
