@@ -437,6 +437,11 @@ proc fix_round_timing {} {
 # on an input gate 4.7 times the sdlclkp_4 pin's (0.7425 against 0.159 um2 in the cells' LEF),
 # and drives the pin over a short net. A clock pin, or a pin with less than 0.5 ns of setup
 # slack at the slow corner, is left to the diode round that follows.
+# A net driven by a macro output gets the buf_8 beside the macro's pin instead, taking over all
+# its loads: the macro's LEF gives its output pins no diffusion area, so such a net is judged
+# without the driver's diffusion, and a buffer at the far pin would leave the whole wire on the
+# macro's pin. In run P11, the buf_8 beside u_bank5's read repeater left 182 um of wire on
+# dout0[2], 51.7 fF against the macro's 27.56 fF at ss in sign-off's capacitance check.
 set antenna_setup_room 0.5 ;# ns
 proc fix_antenna_pins {report} {
     set pins {}
@@ -466,7 +471,12 @@ proc fix_round_antennas {} {
         set pin [fix_pin $iterm]
         set slack [get_property $pin slack_max]
         if {![string is double -strict $slack] || $slack < $antenna_setup_room} { incr left; continue }
-        fix_insert $net_name sky130_fd_sc_hd__buf_8 [fix_xy $iterm] antenna_buffer [list $pin]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+            fix_insert $net_name sky130_fd_sc_hd__buf_8 [fix_xy $driver] antenna_buffer
+        } else {
+            fix_insert $net_name sky130_fd_sc_hd__buf_8 [fix_xy $iterm] antenna_buffer [list $pin]
+        }
         incr buffered
     }
     return "$buffered antenna pins buffered, $left left to the diodes"
