@@ -61,12 +61,12 @@ The architecture plan was reviewed against the statement of work before design w
      - From the entry between ``u_bank1`` and ``u_bank2`` the ``u_coef`` clock pin was 4.05 mm away. At 0.48 ns/mm on met4 and 0.59 ns/mm on met3 with two gate levels the path was about 3.75 ns, and a stock tree about 4 to 4.5 ns, against 3.5 ns.
      - serious
      - A designed minimum-width trunk with a ``clkbuf_16`` about every millimetre, coarse gates at their units, fine gates driving registers, and the west macros mirrored. The specification derives 3.37 ns at the farthest sink.
-     - ``scripts/check_clock_tree.tcl`` after the tree and on the final layout. Open: run P2's designed tree (runs/pass2.rst) gives 4.94 ns insertion and 0.92 ns skew at ss with extracted parasitics (5.41 and 0.80 ns after the tree), against 8.04 and 2.34 ns in run P1. The port and its channel wire take 0.56 ns, each loaded ``clkbuf_16`` stage 0.45 to 0.65 ns, and the ``clk0`` feeds' padding sets the skew. Run P3 (runs/pass3.rst), the same tree after an ECO stage, gives 5.64 ns and 1.62 ns on the routed layout (5.41 and 0.80 ns after the tree), with u_bank5's read registers and clk0 latest. Run P4 (runs/pass4.rst), the same tree scripts, gives 5.22 ns and 0.95 ns on the routed layout. Run P5 (runs/pass5.rst), P4's tree with its padding taken out where the routed wires no longer need it, gives 4.99 ns and 0.735 ns. Run P6 (runs/pass6.rst) builds the trunk as one evenly spaced repeater chain per regional driver with two root buffers, and gives 4.60 ns and 0.733 ns on the routed layout, the macros' clk0 latest; the read-data registers lead their clk0 at both corners. In P6's sign-off paths the port and its root buffer take 1.03 ns and the coarse gate, fine gate and leaf buffer 0.76 to 1.2 ns; the remaining gap to 3.5 ns is open. Run P7 (runs/pass7.rst) measures with sign-off's extraction rules, which read P6's layout at 4.83 ns and 0.804 ns; its post-route pads for skew give 4.98 ns and 0.892 ns, the padded leaf of u_bank1's clk0 becoming the latest pin. No cell can stand at the pin, whose channel wire and buf_2 driver take about 0.45 ns against the plan's 0.15 ns at the port. Run P8 (runs/pass8.rst) counts the pads at their routed delay and gives 4.84 ns and 0.755 ns; its latest pin, u_coef's clk0, reaches the coarse gate at 3.12 ns, and the gates, level and leaf buffers and the clk0 buffer below it take 1.73 ns. Run P9 (runs/pass9.rst), not taken, fed the clk0 pins from above their leaf buffers and gave 4.90 ns and 0.81 ns, the clk0 lead pads being about three times slower at ss than at ff
+     - ``scripts/check_clock_tree.tcl`` after the tree and on the final layout. Open: run P2's designed tree (runs/pass2.rst) gives 4.94 ns insertion and 0.92 ns skew at ss with extracted parasitics (5.41 and 0.80 ns after the tree), against 8.04 and 2.34 ns in run P1. The port and its channel wire take 0.56 ns, each loaded ``clkbuf_16`` stage 0.45 to 0.65 ns, and the ``clk0`` feeds' padding sets the skew. Run P3 (runs/pass3.rst), the same tree after an ECO stage, gives 5.64 ns and 1.62 ns on the routed layout (5.41 and 0.80 ns after the tree), with u_bank5's read registers and clk0 latest. Run P4 (runs/pass4.rst), the same tree scripts, gives 5.22 ns and 0.95 ns on the routed layout. Run P5 (runs/pass5.rst), P4's tree with its padding taken out where the routed wires no longer need it, gives 4.99 ns and 0.735 ns. Run P6 (runs/pass6.rst) builds the trunk as one evenly spaced repeater chain per regional driver with two root buffers, and gives 4.60 ns and 0.733 ns on the routed layout, the macros' clk0 latest; the read-data registers lead their clk0 at both corners. In P6's sign-off paths the port and its root buffer take 1.03 ns and the coarse gate, fine gate and leaf buffer 0.76 to 1.2 ns; the remaining gap to 3.5 ns is open. Run P7 (runs/pass7.rst) measures with sign-off's extraction rules, which read P6's layout at 4.83 ns and 0.804 ns; its post-route pads for skew give 4.98 ns and 0.892 ns, the padded leaf of u_bank1's clk0 becoming the latest pin. No cell can stand at the pin, whose channel wire and buf_2 driver take about 0.45 ns against the plan's 0.15 ns at the port. Run P8 (runs/pass8.rst) counts the pads at their routed delay and gives 4.84 ns and 0.755 ns; its latest pin, u_coef's clk0, reaches the coarse gate at 3.12 ns, and the gates, level and leaf buffers and the clk0 buffer below it take 1.73 ns. Run P9 (runs/pass9.rst), not taken, fed the clk0 pins from above their leaf buffers and gave 4.90 ns and 0.81 ns, the clk0 lead pads being about three times slower at ss than at ff. Runs P11 and P12 (runs/pass11.rst, runs/pass12.rst) keep P8's tree and route the ECO again with the non-leaf clock nets first, and give 4.873 ns and 0.742 ns; open
    * - R11
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious
      - The array and crossbar span at least 1.2 mm of the band at a low density, and the floorplan counts one clean met3 track per row.
-     - global and detailed routing of run P2 (runs/pass2.rst): with capacity cuts of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 the global route has no overflow (met3 at 32.8% of its derated capacity), and detailed routing converged to zero markers before the antenna round and to 10 after it. Run P1's global route with 0.05 cuts had left the detailed router 113,746 markers. In run P3 the antenna diodes go in on the global route, detailed routing converges to zero markers, and after the ECO stage the layout is clean in sign-off's routing, DRC and LVS, with 4 antenna nets open. Run P4's ECO stage routes the whole design again; its global route has no overflow, and sign-off's routing, antenna, DRC and LVS are clean. Run P5's ECO repairs slew and setup on the new global route before the detailed route, with the same clean routing, antenna, DRC and LVS. Run P6's global route after its new tree has no overflow (met3 at 33.3%), and its layout is clean in routing and LVS with 2 antenna nets open (runs/pass6.rst). Run P7 keeps P6's routes and ECO, and its post-route fixes reroute only the nets they touch; its layout is clean in routing, antennas, DRC and LVS (runs/pass7.rst). Run P8 keeps P7's routes and is clean in the same checks (runs/pass8.rst)
+     - global and detailed routing of run P2 (runs/pass2.rst): with capacity cuts of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 the global route has no overflow (met3 at 32.8% of its derated capacity), and detailed routing converged to zero markers before the antenna round and to 10 after it. Run P1's global route with 0.05 cuts had left the detailed router 113,746 markers. In run P3 the antenna diodes go in on the global route, detailed routing converges to zero markers, and after the ECO stage the layout is clean in sign-off's routing, DRC and LVS, with 4 antenna nets open. Run P4's ECO stage routes the whole design again; its global route has no overflow, and sign-off's routing, antenna, DRC and LVS are clean. Run P5's ECO repairs slew and setup on the new global route before the detailed route, with the same clean routing, antenna, DRC and LVS. Run P6's global route after its new tree has no overflow (met3 at 33.3%), and its layout is clean in routing and LVS with 2 antenna nets open (runs/pass6.rst). Run P7 keeps P6's routes and ECO, and its post-route fixes reroute only the nets they touch; its layout is clean in routing, antennas, DRC and LVS (runs/pass7.rst). Run P8 keeps P7's routes and is clean in the same checks (runs/pass8.rst). Runs P11 and P12 route the non-leaf clock nets first and alone on met3 and met4 behind met1 and met2 blockages and every other net around them; their layouts are clean in routing, antennas, DRC and LVS, with no non-leaf clock wire below met3 (runs/pass11.rst, runs/pass12.rst)
    * - R12
      - ``u_cstore`` in R0 and ``u_coef`` in MX put ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` on the core's west boundary, reachable only through the 10 um ring.
      - minor
@@ -76,7 +76,7 @@ The architecture plan was reviewed against the statement of work before design w
      - ``dout0`` allows 27.56 fF, and read-data registers 300 um away put 46 to 66 fF of wire on it.
      - minor
      - Read-data registers within 100 um of the pins.
-     - ``scripts/check_floorplan.py`` (read_registers): run P2 places every read-data and skid register within 41.5 um of its pin, in a fenced strip. Open: sign-off's capacitance check (electrical) of run P2 finds 63 ``dout0`` pins over their 27.56 fF at ss (up to 45.7 fF), and the worst drives a buffer that the repair placed between the pin and its registers. In run P3 the ECO stage repairs on the extracted layout, the read registers lie within 55.3 um. Open: 26 ``dout0`` pins are still over their 27.56 fF at ss (up to 76.6 fF on u_bank5), among 44 capacitance misses of sign-off. In run P4 the ECO repairs on the slow corner's extraction, the registers lie within 47.1 um, and 10 ``dout0`` pins remain over (up to 38.0 fF). In runs P5 to P8 the ECO's buffering sees the new global route's wires: no ``dout0`` pin is over its capacitance at any corner, and the registers lie within 47.1 um (P5) and 54.0 um (P6 to P8)
+     - ``scripts/check_floorplan.py`` (read_registers): run P2 places every read-data and skid register within 41.5 um of its pin, in a fenced strip. Open: sign-off's capacitance check (electrical) of run P2 finds 63 ``dout0`` pins over their 27.56 fF at ss (up to 45.7 fF), and the worst drives a buffer that the repair placed between the pin and its registers. In run P3 the ECO stage repairs on the extracted layout, the read registers lie within 55.3 um. Open: 26 ``dout0`` pins are still over their 27.56 fF at ss (up to 76.6 fF on u_bank5), among 44 capacitance misses of sign-off. In run P4 the ECO repairs on the slow corner's extraction, the registers lie within 47.1 um, and 10 ``dout0`` pins remain over (up to 38.0 fF). In runs P5 to P8 the ECO's buffering sees the new global route's wires: no ``dout0`` pin is over its capacitance at any corner, and the registers lie within 47.1 um (P5) and 54.0 um (P6 to P8). Run P11 left u_bank5's dout0[2] at 51.7 fF, with 182 um of wire to an antenna buffer beside the far pin; run P12 puts that buffer beside the macro and has no ``dout0`` pin over (runs/pass11.rst, runs/pass12.rst)
    * - S1
      - The operation in X1 takes its operand from the read-data registers. A read word that arrives in a held cycle either overwrites that operand or is lost, because the macro output does not survive the next rising edge.
      - serious

@@ -135,7 +135,7 @@ The second read-clock line is the fast corner.
 Sign-off
 --------
 
-``signoff run signoff/salida_vdsp.toml -j 12 --record`` at commit c57892d, 56 minutes::
+``signoff run signoff/salida_vdsp.toml -j 12 --record`` at commit c57892d, 56 minutes (``runs/pass11_signoff.txt``)::
 
     PASS  antenna      1 of 1 items passed, 548 s
     FAIL  electrical   13 of 19 items passed, 732 s
@@ -151,3 +151,5 @@ Sign-off
 The same capacitance miss appears at tt and ff and in the shift mode (six items). The faults check now shows the catch of every planted fault, the clock-layer fault among them, and fails only on its stale pending row. Worst paths, from sign-off's ``timing/MODE/CORNER/sta.tsv``: func setup +0.057 ns at ss (u_seq g_loop[2] count gate GATE from u_cstore dout0[26]); func hold +0.060 ns at ff (u_xbar g_bank[0].value[24]/D from u_bank0 read_data[24]); shift hold +0.054 ns at ff (u_stream_out write_count[3]/D from dm_ready).
 
 Diagnosis of the capacitance miss: in P11's route, u_bank5's macro_dout[2] ran 182 um (65 um of it on met4; P8's was 95 um) to its read repeater, and stayed over the antenna ratio after the ECO's diode rounds (``5_2_eco_diodes_antennas.rpt`` lists it with one other net). The ECO fix stage's antenna step then put a buf_8 beside the repeater's input, so that the whole 182 um and the buf_8 hung on the macro's pin. The macro's LEF gives its output pins no diffusion area, so the antenna check judges such a net without its driver's diffusion; a buffer beside the macro's pin leaves the macro a short net and gives the long wire a driver whose diffusion counts.
+
+The ECO fix stage with that change ran again as run P12 (``pass12.rst``).

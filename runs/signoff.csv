@@ -21,4 +21,4 @@ salida_vdsp,power_mw,129.547
 salida_vdsp,setup_slack_ns,0.056797
 salida_vdsp,synth_cells,95401
 salida_vdsp,timed_endpoints,27609
-salida_vdsp,wire_length_um,7.21075e+06
+salida_vdsp,wire_length_um,7.21078e+06
