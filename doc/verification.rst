@@ -226,3 +226,8 @@ On this revision the script passes on the RTL (4.6 us simulated) and on the synt
 
 The patch ``tests/faults/fourstate_no_reset.patch`` removes the reset of ``dm_valid`` in ``vdsp_stream_out``. On a copy of the project with it applied, the script fails with ``FOURSTATE FAIL: dm_valid is unknown at 138.3 ns``.
 
+
+Flow tests
+----------
+
+``tests/flow/antenna_margin.tcl`` (``make flow-tests``, part of ``make ci``) tests how the ECO's clock rounds and clock repair rounds read antenna margins (``antenna_margin_pins`` in ``flow/clock_route.tcl``). In the test, the antenna check is replaced by a stand-in that writes a given report, and the nets by stand-ins with a wire. On a good report the procedure must return exactly the pins with a ratio above its required value less 10%: one pin at 92.5% of its side-area limit and one at 98% of its cumulative limit, and not a third at 88.75%. A line that is not read, a required ratio without its ratio, a report that names no net, and a missing report must each stop the procedure. The test ends with ``ANTENNA MARGIN TEST PASS`` or ``ANTENNA MARGIN TEST FAIL`` (exit status 1). With the margin argument set to 5 instead of 10, the good case missed the first pin and the test failed. The checker's own ratios are not tested here; sign-off's antenna check judges the final layout.
