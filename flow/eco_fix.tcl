@@ -118,33 +118,62 @@ proc fix_reroute {block edits route_args label} {
 # CLOCK SKEW
 # A leaf buffer whose earliest sink is more than the target ahead of the latest clock pin
 # (registers and macro clk0 pins, slow corner) gets one or two clkbuf_16 pads right after it,
-# each taking over the leaf's net: the leaf then drives only the pad, and each pad adds about
-# 0.25 ns at the slow corner on the routed leaf net (run P7 counted 0.18 ns, and two pads after
-# the leaf of u_bank1's clk0 added 0.49 ns, which made that clk0 the latest pin at 4.98 ns). A leaf is padded only where the latest sink below it, its macro's
-# clk0 behind the read-data registers included, stays within the latest clock pin, and where the
-# read-data and skid registers on it keep 0.3 ns of lead on their macro's clk0 at the slow
-# corner (about 0.1 ns at the fast one, where the project's check asks 0.05 ns). The earliest
-# sinks are such read registers: in run P7's first version of this step, which left their leaves
-# alone, the skew stayed at 0.808 ns (4.053 to 4.861 ns), and a version that took only names
-# with skid_q for skid registers padded u_bank7's skid_valid_q and left it 0.032 ns ahead of its
-# clk0 at ff. An earlier trial put the pads in front of the leaves, which rerouted the level
-# nets, and padded the leaf of u_bank5's clk0, which became the latest pin (5.035 ns).
+# each taking over the leaf's net: the leaf then drives only the pad. Run P12's 25 pads moved
+# their sinks by 0.181 to 0.253 ns at the slow corner (mean 0.212 ns) and by 0.068 to 0.096 ns at
+# the fast one, on the final layout against the stage's input, while the sinks of the leaves left
+# alone moved by 0.010 ns at most; the pads are counted by that mean, and each condition below
+# is judged with the least or the most of that range, whichever is the worse for it.
+# A leaf is padded only where:
+# - its latest sink, a macro's clk0 behind it included, stays within the latest clock pin;
+# - the read-data and skid registers on it keep 0.2 ns of lead on their macro's clk0 at the slow
+#   corner. In run P12 the least lead at ss, 0.201 ns (u_bank2), was 0.073 ns at ff, where the
+#   project's check asks 0.05 ns; the leads at ff came to 0.34 to 0.37 of those at ss, and a
+#   pad's delay at ff to 0.38 of its delay at ss;
+# - the outputs that its sinks launch (register outputs, a macro's dout pins) keep -0.1 ns of
+#   setup slack after the counted pad delay, for the sizing repair that follows to win back: in
+#   run P12 the pad on u_cstore's clk0 leaf took its dout paths from +0.125 ns to about -0.09 ns,
+#   and the worst of them came to +0.057 ns at sign-off.
+# A leaf that also feeds its macro's clk0 branch, and that could not be padded whole for the
+# latest pin, gets its pad in front of its own registers only, the clk0 branch left on the leaf,
+# and then its read registers' lead on that clk0 is judged as well.
+# The decisions are taken in two passes, earliest leaf first, and a pad on a leaf that feeds a
+# clk0 branch moves that clk0 (by the least pad delay) for the leaves judged after it: in run P12,
+# which judged every leaf against the clk0 arrivals of the stage's input, u_bank3's control
+# registers (4.131 ns) were kept for a lead on a clk0 that a pad of the same round then delayed
+# by 0.24 ns, and the skew stayed at 0.742 ns. Before that, in run P7's first version of this
+# step, which left the read registers' leaves alone, the skew stayed at 0.808 ns (4.053 to
+# 4.861 ns); an earlier trial put the pads in front of the leaves, which rerouted the level nets,
+# and padded the leaf of u_bank5's clk0, which became the latest pin (5.035 ns).
 set skew_target 0.62 ;# ns
-set pad_delay 0.25 ;# ns, a clkbuf_16 pad on a leaf net at the slow corner, less the leaf's gain
-set read_lead 0.3 ;# ns at the slow corner
-proc fix_clock_skew {block skew_target pad_delay read_lead} {
+set pad_delay {0.18 0.21 0.26} ;# ns at the slow corner: least, counted, most
+set read_lead 0.2 ;# ns at the slow corner
+set launch_room -0.1 ;# ns
+
+# The least setup slack of the outputs that the cell of a clock sink launches.
+proc fix_launch_slack {pin_name} {
+    set worst 1e9
+    foreach out [get_pins -quiet -of_objects [get_cells [file dirname $pin_name]] -filter "direction==output"] {
+        set slack [get_property $out slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Each core_clk sink with its leaf buffer: up through delay cells and pads. Returns a dict of
+# leaf -> {early late launch reads direct}, where reads is prefix -> latest read-register arrival
+# and direct lists the register pins that the leaf drives itself, with their arrivals; and the
+# clk0 arrival and leaf of each macro prefix.
+proc fix_skew_leaves {} {
     set latest -1e9
-    set early [dict create]
-    set late [dict create]
-    set reads [dict create]
+    set leaves [dict create]
     set clk0 [dict create]
     set clk0_leaf [dict create]
     foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         set name [get_full_name $pin]
+        if {[string match */clk1 $name]} continue
         set latest [expr {max($latest, $arrival)}]
-        # Up through delay cells and pads to the leaf buffer.
         set leaf ""
         set at $pin
         for {set step 0} {$step < 4} {incr step} {
@@ -155,51 +184,129 @@ proc fix_clock_skew {block skew_target pad_delay read_lead} {
             set at [get_pins -quiet $cell/A]
             if {[llength $at] != 1} break
         }
+        if {$leaf eq ""} continue
+        if {![dict exists $leaves $leaf]} {
+            dict set leaves $leaf [dict create early 1e9 late -1e9 launch 1e9 reads {} direct {}]
+        }
+        set entry [dict get $leaves $leaf]
+        dict set entry early [expr {min([dict get $entry early], $arrival)}]
+        dict set entry late [expr {max([dict get $entry late], $arrival)}]
+        dict set entry launch [expr {min([dict get $entry launch], [fix_launch_slack $name])}]
         # The read registers and clk0 of a macro share its prefix, as in check_clock_tree.tcl.
         if {[string match */clk0 $name]} {
             set prefix [file dirname [file dirname $name]]
             dict set clk0 $prefix $arrival
             dict set clk0_leaf $prefix $leaf
-        } elseif {[regexp {^(.*)/(read_data|skid)} $name -> prefix] && $leaf ne ""} {
-            if {![dict exists $reads $leaf $prefix] || [dict get $reads $leaf $prefix] < $arrival} {
-                dict set reads $leaf $prefix $arrival
+        } else {
+            if {[regexp {^(.*)/(read_data|skid)} $name -> prefix]} {
+                set reads [dict get $entry reads]
+                if {![dict exists $reads $prefix] || [dict get $reads $prefix] < $arrival} {
+                    dict set reads $prefix $arrival
+                }
+                dict set entry reads $reads
             }
+            if {$step == 0} { dict lappend entry direct [list $name $arrival] }
         }
-        if {$leaf eq ""} continue
-        if {![dict exists $early $leaf] || [dict get $early $leaf] > $arrival} { dict set early $leaf $arrival }
-        if {![dict exists $late $leaf] || [dict get $late $leaf] < $arrival} { dict set late $leaf $arrival }
+        dict set leaves $leaf $entry
     }
-    set threshold [expr {$latest - $skew_target}]
-    set padded 0
-    set pads 0
-    set kept 0
-    dict for {leaf earliest} $early {
-        if {$earliest >= $threshold} continue
-        set count [expr {min(2, int(ceil(($threshold - $earliest) / $pad_delay)))}]
-        # As many pads as the leaf's late sinks and read registers allow.
-        while {$count > 0} {
-            set delay [expr {$count * $pad_delay}]
-            set fits [expr {[dict get $late $leaf] + $delay <= $latest}]
-            if {[dict exists $reads $leaf]} {
-                dict for {prefix arrival} [dict get $reads $leaf] {
-                    if {![dict exists $clk0 $prefix]} { set fits 0; continue }
-                    if {[dict get $clk0_leaf $prefix] eq $leaf} continue
-                    if {[dict get $clk0 $prefix] - ($arrival + $delay) < $read_lead} { set fits 0 }
+    return [list $latest $leaves $clk0 $clk0_leaf]
+}
+
+# Whether count pads fit a leaf: whole, or in front of its own registers (direct).
+proc fix_skew_fits {leaf entry count whole latest clk0 clk0_leaf pad_delay read_lead launch_room} {
+    lassign $pad_delay least counted most
+    set delay [expr {$count * $most}]
+    if {$whole} {
+        set late [dict get $entry late]
+        set reads [dict get $entry reads]
+        set launch [dict get $entry launch]
+    } else {
+        set late -1e9
+        set reads [dict create]
+        set launch 1e9
+        foreach item [dict get $entry direct] {
+            lassign $item name arrival
+            set late [expr {max($late, $arrival)}]
+            set launch [expr {min($launch, [fix_launch_slack $name])}]
+            if {[regexp {^(.*)/(read_data|skid)} $name -> prefix]} {
+                if {![dict exists $reads $prefix] || [dict get $reads $prefix] < $arrival} {
+                    dict set reads $prefix $arrival
                 }
             }
-            if {$fits} break
-            incr count -1
         }
-        if {$count == 0} { incr kept; continue }
+    }
+    if {$late + $delay > $latest || $launch < $count * $counted + $launch_room} { return 0 }
+    dict for {prefix arrival} $reads {
+        if {![dict exists $clk0 $prefix]} { return 0 }
+        if {$whole && [dict get $clk0_leaf $prefix] eq $leaf} continue
+        if {[dict get $clk0 $prefix] - ($arrival + $delay) < $read_lead} { return 0 }
+    }
+    return 1
+}
+
+proc fix_clock_skew {block skew_target pad_delay read_lead launch_room} {
+    lassign $pad_delay least counted most
+    lassign [fix_skew_leaves] latest leaves clk0 clk0_leaf
+    set threshold [expr {$latest - $skew_target}]
+    set order [lsort -real -index 1 [lmap leaf [dict keys $leaves] {list $leaf [dict get $leaves $leaf early]}]]
+    set decided [dict create]
+    foreach pass {1 2} {
+        foreach item $order {
+            lassign $item leaf earliest
+            if {$earliest >= $threshold || [dict exists $decided $leaf]} continue
+            set entry [dict get $leaves $leaf]
+            set wanted [expr {min(2, int(ceil(($threshold - $earliest) / $counted)))}]
+            foreach whole {1 0} {
+                if {!$whole && [llength [dict get $entry direct]] == 0} continue
+                for {set count $wanted} {$count > 0} {incr count -1} {
+                    if {[fix_skew_fits $leaf $entry $count $whole $latest $clk0 $clk0_leaf $pad_delay $read_lead $launch_room]} break
+                }
+                if {$count > 0} {
+                    dict set decided $leaf [list $count $whole]
+                    if {$whole} {
+                        dict for {prefix owner} $clk0_leaf {
+                            if {$owner eq $leaf} { dict set clk0 $prefix [expr {[dict get $clk0 $prefix] + $count * $least}] }
+                        }
+                    }
+                    break
+                }
+            }
+        }
+    }
+    # The earliest sink to be expected, each pad counted at its least delay.
+    set expected 1e9
+    foreach item $order {
+        lassign $item leaf earliest
+        if {[dict exists $decided $leaf]} { set earliest [expr {$earliest + [lindex [dict get $decided $leaf] 0] * $least}] }
+        set expected [expr {min($expected, $earliest)}]
+    }
+    set pads 0
+    set split 0
+    set kept 0
+    foreach item $order {
+        lassign $item leaf earliest
+        if {$earliest >= $threshold} continue
+        if {![dict exists $decided $leaf]} {
+            utl::info FLW 958 [format "ECO fix: %s kept, earliest sink %.3f ns." $leaf $earliest]
+            incr kept
+            continue
+        }
+        lassign [dict get $decided $leaf] count whole
+        set output [[$block findInst $leaf] findITerm X]
+        set loads {}
+        if {!$whole} {
+            set loads [get_pins [lmap item [dict get [dict get $leaves $leaf] direct] {lindex $item 0}]]
+            incr split
+        }
         for {set k 0} {$k < $count} {incr k} {
-            set output [[$block findInst $leaf] findITerm X]
-            set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad]
+            set pad [fix_insert [[$output getNet] getName] sky130_fd_sc_hd__clkbuf_16 [fix_xy $output] clock_skew_pad $loads]
             [[$pad findITerm A] getNet] setSigType CLOCK
+            # A second pad goes between the leaf and the first.
+            if {!$whole} { set loads [get_pins [$pad getName]/A] }
             incr pads
         }
-        incr padded
     }
-    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_16, %d left for their late sinks or read registers" $latest $padded $threshold $pads $kept]
+    return [format "latest clock pin %.3f ns, %d leaf buffers before %.3f ns padded with %d clkbuf_16 (%d of them in front of their registers only), %d left for their late sinks, read registers or launch slack, earliest sink expected at %.3f ns or later" $latest [dict size $decided] $threshold $pads $split $kept $expected]
 }
 
 # SLEW
@@ -422,8 +529,8 @@ proc fix_hold {block margin} {
 }
 
 proc fix_round_timing {} {
-    global block skew_target pad_delay read_lead slew_limit slew_margin
-    set skew [fix_clock_skew $block $skew_target $pad_delay $read_lead]
+    global block skew_target pad_delay read_lead launch_room slew_limit slew_margin
+    set skew [fix_clock_skew $block $skew_target $pad_delay $read_lead $launch_room]
     set slew [fix_slew $block $slew_limit $slew_margin]
     set hold [fix_hold $block 0.05]
     set setup [fix_setup $block]
