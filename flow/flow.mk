@@ -92,7 +92,7 @@ route: grt
 # One ECO round: extraction at both corners in a session of its own, then repair and reroute.
 # $(1) is the database read, $(2) the round's name, $(3) the database written, $(4) the script.
 eco_round = $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(4) RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3)
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(4) RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3) $(if $(5),ECO_ROUND=$(5))
 
 # The ECO's repair and global route on the routed wires' parasitics (eco.tcl) write
 # 5_2_eco_guides.odb; its detailed route follows in the stages below.
@@ -135,12 +135,14 @@ eco-repair: eco-diodes
 	$(call flow_stage,eco_repair,$(ECO_REPAIR_INPUTS),$(FLOW_RESULTS)/5_2_eco.odb,rm -f $(FLOW_RESULTS)/5_2_eco.odb && \
 	    $(call eco_clock_repair,5_2_eco,5_2_eco_diodes.odb,5_2_eco.odb))
 
-# The post-route fixes on the ECO's routed database, and the clock repair rounds on the clock
-# nets that they route again, write the 5_2_route.odb that fill takes.
+# The post-route fixes on the ECO's routed database (eco_fix.tcl, round fix), the clock trim on
+# their routed result, extracted (the same script, round trim), and the clock repair rounds on the
+# clock nets that both route again write the 5_2_route.odb that fill takes.
 eco-fix: eco-repair
 	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl) && \
-	    $(call eco_clock_repair,5_2_fix,5_2_fixed.odb,5_2_route.odb) && \
+	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl,fix) && \
+	    $(call eco_round,5_2_fixed.odb,5_2_trim,5_2_trimmed.odb,eco_fix.tcl,trim) && \
+	    $(call eco_clock_repair,5_2_trim,5_2_trimmed.odb,5_2_route.odb) && \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
