@@ -540,31 +540,36 @@ proc fix_round_timing {} {
 # CLOCK TRIM (second round)
 # The ECO fix stage runs this file twice. The first round (ECO_ROUND=fix) makes the fixes above
 # on the ECO's routed database; the second (ECO_ROUND=trim) reads the first round's routed
-# result, extracted, and sizes the cells of each macro's clk0 branch where the read-data and
-# skid registers lead their clk0 by less than the trim's targets. The skew pads are counted
-# from measured ranges, and a pad in front of a leaf's own registers also takes the leaf's load
-# away from its clk0 branch: in run P13's first round, the pads in front of u_bank0's, u_bank5's
-# and u_bank6's read registers moved those registers by 0.30, 0.39 and 0.29 ns and the clk0
-# pins by -0.13, -0.03 and -0.09 ns at ss, which left u_bank0's registers 0.049 ns ahead of their
-# clk0 at ss and 0.006 ns at ff (the project's check asks 0.05 ns at each corner).
-# A resize adds no net, so the timer sees its effect on the extracted wires. The branch is the
-# run of cells from the pin up to the first cell whose output also drives something else than
-# an antenna diode. One
-# cell of it at a time takes each of the sizes below; a size is kept only if the clk0 pin stays
-# within the latest clock pin, its slew within 0.6 ns at ss (the SDC's 0.75 ns less 20%), the
-# setup slack of the macro's outputs and the hold slack of its inputs stay at 0.05 ns or at
-# their value before, if that was less; of those, the one that meets both leads with the
-# earliest clk0 is taken. Where none meets them, a delay cell goes in front of the branch's last
-# cell, beside its input, taking the sizes below in turn, with the same conditions; where none
-# of these meets them either, the size with the most lead at ff is taken.
+# result, extracted, and delays the clk0 pin of each macro whose read-data and skid registers
+# lead it by less than the trim's targets. The skew pads are counted from measured ranges, and a
+# pad in front of a leaf's own registers also takes the leaf's load away from its clk0 branch: in
+# run P13's first round, the pads in front of u_bank0's, u_bank5's and u_bank6's read registers
+# moved those registers by 0.30, 0.39 and 0.29 ns and the clk0 pins by -0.13, -0.03 and -0.09 ns
+# at ss, which left u_bank0's registers 0.049 ns ahead of their clk0 at ss and 0.006 ns at ff
+# (the project's check asks 0.05 ns at each corner).
+# Such a macro gets a cell in front of the buffer that drives its clk0, beside that buffer's
+# input, taking the sizes below in turn, the strongest first. The new cell is legalized at once.
+# The timer counts the nets that an edit touches without their extracted wire, so the new cell's
+# input and output nets are given the wire capacitance of their pins' distance at 0.25 fF/um
+# (the kit's layers have 0.14 to 0.21 fF/um to ground; the rest is for coupling). A size is kept
+# only if the clk0 pin stays 0.02 ns within the latest clock pin, its slew within 0.6 ns at ss
+# (the SDC's 0.75 ns less 20%), and the setup slack of the macro's outputs and the hold slack of
+# its inputs stay at 0.05 ns or at their value before, if that was less; the first size that
+# also meets both leads is taken, or else the one with the most lead at ff.
+# The first version of this round also tried other sizes for the clk0 branch's own cells and
+# counted every touched net without wire. In run P14 it put a clkdlybuf4s15_1 in front of
+# u_bank0's clk0 buffer and made u_bank6's clkbuf_2 in that branch a clkdlybuf4s15_1; it had
+# counted those clk0 pins at 4.829 and 4.794 ns, and the final layout put them at 4.980 and
+# 4.920 ns, above the latest pin (4.873 ns).
 # The fast-corner lead is read from the early arrivals (arrival_min_rise, the fast corner with
 # the 0.95 derate), which give about 0.9 of the lead that the project's check reads from the
 # late arrivals at ff: in the trim's first trial on P13's first round, u_bank2 read 0.066 ns
 # there and 0.073 ns in the check. 0.065 ns is that lead of P12's, which passed.
 set trim_lead {0.2 0.065} ;# ns: at ss from late arrivals, at ff from early ones
-set trim_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
-set trim_inserts {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set trim_inserts {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 set trim_slew 0.6 ;# ns at ss
+set trim_wire_cap 0.00025 ;# pF/um
+set trim_insert_margin 0.02 ;# ns
 set trim_room 0.05 ;# ns
 
 proc trim_arrival {pin which} {
@@ -600,8 +605,20 @@ proc trim_state {clk0 reads outputs inputs} {
         setup [trim_slack $outputs slack_max] hold [trim_slack $inputs slack_min]]
 }
 
+proc trim_text {state} {
+    return [format "clk0 %.3f ns (slew %.3f ns), lead %.3f ns at ss and %.3f ns at ff (early), output setup %.3f ns, input hold %.3f ns" \
+        [dict get $state late] [dict get $state slew] [dict get $state lead_slow] [dict get $state lead_fast] [dict get $state setup] [dict get $state hold]]
+}
+
+# The Manhattan distance in microns between two instance terminals.
+proc trim_distance {block a b} {
+    lassign [fix_xy $a] ax ay
+    lassign [fix_xy $b] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$block getDbUnitsPerMicron])}]
+}
+
 proc trim_clock_leads {block} {
-    global trim_lead trim_sizes trim_inserts trim_slew trim_room
+    global trim_lead trim_inserts trim_slew trim_room trim_wire_cap trim_insert_margin
     lassign $trim_lead want_slow want_fast
     set latest -1e9
     set sinks [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"]
@@ -609,6 +626,7 @@ proc trim_clock_leads {block} {
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set latest [expr {max($latest, $arrival)}] }
     }
+    set added_cells {}
     set trimmed 0
     set short {}
     foreach inst [$block getInsts] {
@@ -627,86 +645,54 @@ proc trim_clock_leads {block} {
         set inputs [lsearch -all -inline -not [get_pins -of_objects [get_cells $name] -filter "direction==input"] [get_pins $name/clk*]]
         set before [trim_state $clk0 $reads $outputs $inputs]
         if {[dict get $before lead_slow] >= $want_slow && [dict get $before lead_fast] >= $want_fast} continue
-        # The branch: from the pin up, cells whose output drives only the next one.
-        set branch {}
-        set net [[$inst findITerm clk0] getNet]
-        while {$net ne "NULL"} {
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { incr loads }
-            }
-            set driver [$net getFirstOutput]
-            if {$loads != 1 || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
-            lappend branch [$driver getInst]
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-        set floor_setup [expr {min($trim_room, [dict get $before setup])}]
-        set floor_hold [expr {min($trim_room, [dict get $before hold])}]
-        set best ""
-        foreach cell $branch {
-            set original [[$cell getMaster] getName]
-            foreach size $trim_sizes {
-                if {$size eq $original} continue
-                replace_cell [$cell getName] $size
-                set state [trim_state $clk0 $reads $outputs $inputs]
-                replace_cell [$cell getName] $original
-                utl::info FLW 969 [format "ECO trim: %s, %s as %s: clk0 %.3f ns (slew %.3f ns), lead %.3f and %.3f ns, output setup %.3f ns, input hold %.3f ns." \
-                    $name [$cell getName] [string map {sky130_fd_sc_hd__ {}} $size] [dict get $state late] [dict get $state slew] \
-                    [dict get $state lead_slow] [dict get $state lead_fast] [dict get $state setup] [dict get $state hold]]
-                if {[dict get $state late] > $latest || [dict get $state slew] > $trim_slew \
-                    || [dict get $state setup] < $floor_setup || [dict get $state hold] < $floor_hold} continue
-                set meets [expr {[dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast}]
-                set option [list $meets [dict get $state late] [dict get $state lead_fast] [$cell getName] $size $state]
-                if {$best eq "" || ($meets && ![lindex $best 0]) \
-                    || ($meets && [lindex $best 0] && [dict get $state late] < [lindex $best 1]) \
-                    || (!$meets && ![lindex $best 0] && [dict get $state lead_fast] > [lindex $best 2])} {
-                    set best $option
-                }
-            }
-        }
-        # Where no size meets both leads, a delay cell in front of the branch's last cell, beside
-        # its input: the extracted wire then still ends where it did, and the new net is a few
-        # microns long.
-        if {$best eq "" || ![lindex $best 0]} {
-            set last [lindex $branch 0]
-            if {$last ne ""} {
-                set load [get_pins [$last getName]/A]
-                set added [fix_insert [[[$last findITerm A] getNet] getName] [lindex $trim_inserts 0] \
-                    [fix_xy [$last findITerm A]] clock_trim_delay [list $load]]
-                set kept 0
-                foreach size $trim_inserts {
-                    if {$size ne [[$added getMaster] getName]} { replace_cell [$added getName] $size }
-                    set state [trim_state $clk0 $reads $outputs $inputs]
-                    utl::info FLW 969 [format "ECO trim: %s, %s before %s as %s: clk0 %.3f ns (slew %.3f ns), lead %.3f and %.3f ns, output setup %.3f ns, input hold %.3f ns." \
-                        $name [$added getName] [$last getName] [string map {sky130_fd_sc_hd__ {}} $size] [dict get $state late] [dict get $state slew] \
-                        [dict get $state lead_slow] [dict get $state lead_fast] [dict get $state setup] [dict get $state hold]]
-                    if {[dict get $state late] > $latest || [dict get $state slew] > $trim_slew \
-                        || [dict get $state setup] < $floor_setup || [dict get $state hold] < $floor_hold} continue
-                    if {[dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast} {
-                        set best [list 1 [dict get $state late] [dict get $state lead_fast] [$added getName] $size $state]
-                        set kept 1
-                        break
-                    }
-                }
-                if {!$kept} { remove_buffers [$added getName] }
-            }
-        }
-        set text [format "%s: clk0 %.3f ns (slew %.3f ns), lead %.3f ns at ss and %.3f ns at ff (early), output setup %.3f ns, input hold %.3f ns" $name \
-            [dict get $before late] [dict get $before slew] [dict get $before lead_slow] [dict get $before lead_fast] [dict get $before setup] [dict get $before hold]]
-        if {$best eq "" || (![lindex $best 0] && [lindex $best 2] <= [dict get $before lead_fast])} {
+        set text "$name: [trim_text $before]"
+        set driver [[[$inst findITerm clk0] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
             lappend short $name
-            utl::warn FLW 964 "ECO trim: $text; no size in its branch ([llength $branch] cells) helps."
+            utl::warn FLW 964 "ECO trim: $text; its clk0 has no buffer to stand in front of."
             continue
         }
-        lassign $best meets late lead cell size state
-        if {[[[$block findInst $cell] getMaster] getName] ne $size} { replace_cell $cell $size }
+        set last [$driver getInst]
+        set source [[[$last findITerm A] getNet] getFirstOutput]
+        set floor_setup [expr {min($trim_room, [dict get $before setup])}]
+        set floor_hold [expr {min($trim_room, [dict get $before hold])}]
+        set added [fix_insert [[[$last findITerm A] getNet] getName] [lindex $trim_inserts 0] \
+            [fix_xy [$last findITerm A]] clock_trim_delay [list [get_pins [$last getName]/A]]]
+        set place [dict create]
+        foreach other [$block getInsts] {
+            if {$other ne $added && [$other getName] ni $added_cells} { dict set place [$other getName] 1 }
+        }
+        legalize_new_cells $block $place
+        set out_wire [trim_distance $block [$added findITerm X] [$last findITerm A]]
+        set in_wire [expr {$source eq "NULL" ? 0.0 : [trim_distance $block $source [$added findITerm A]]}]
+        set_load [expr {$out_wire * $trim_wire_cap}] [get_nets [[[$added findITerm X] getNet] getName]]
+        set_load [expr {$in_wire * $trim_wire_cap}] [get_nets [[[$added findITerm A] getNet] getName]]
+        set best ""
+        foreach size $trim_inserts {
+            if {$size ne [[$added getMaster] getName]} { replace_cell [$added getName] $size }
+            set state [trim_state $clk0 $reads $outputs $inputs]
+            utl::info FLW 969 "ECO trim: $name, [$added getName] before [$last getName] as [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
+            if {[dict get $state late] + $trim_insert_margin > $latest || [dict get $state slew] > $trim_slew \
+                || [dict get $state setup] < $floor_setup || [dict get $state hold] < $floor_hold} continue
+            set meets [expr {[dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast}]
+            if {$meets} { set best [list $size $state]; break }
+            if {$best eq "" || [dict get $state lead_fast] > [dict get [lindex $best 1] lead_fast]} { set best [list $size $state] }
+        }
+        if {$best eq "" || [dict get [lindex $best 1] lead_fast] <= [dict get $before lead_fast]} {
+            remove_buffers [$added getName]
+            lappend short $name
+            utl::warn FLW 964 "ECO trim: $text; no cell in front of [$last getName] helps."
+            continue
+        }
+        lassign $best size state
+        if {[[$added getMaster] getName] ne $size} { replace_cell [$added getName] $size }
+        lappend added_cells [$added getName]
         incr trimmed
-        if {!$meets} { lappend short $name }
-        utl::info FLW 967 [format "ECO trim: %s; %s to %s: clk0 %.3f ns (slew %.3f ns), lead %.3f and %.3f ns, output setup %.3f ns, input hold %.3f ns." \
-            $text $cell [string map {sky130_fd_sc_hd__ {}} $size] $late [dict get $state slew] [dict get $state lead_slow] $lead \
-            [dict get $state setup] [dict get $state hold]]
+        if {[dict get $state lead_slow] < $want_slow || [dict get $state lead_fast] < $want_fast} { lappend short $name }
+        utl::info FLW 967 [format "ECO trim: %s; %s (%s) in front of %s, %.1f um from it and %.1f um from its driver: %s." \
+            $text [$added getName] [string map {sky130_fd_sc_hd__ {}} $size] [$last getName] $out_wire $in_wire [trim_text $state]]
     }
-    return "latest clock pin [format %.3f $latest] ns, $trimmed clk0 branches sized, [llength $short] short of the leads ([join $short {, }])"
+    return "latest clock pin [format %.3f $latest] ns, $trimmed clk0 pins delayed, [llength $short] short of the leads ([join $short {, }])"
 }
 
 proc fix_round_trim {} {
