@@ -547,16 +547,17 @@ proc fix_round_timing {} {
 # moved those registers by 0.30, 0.39 and 0.29 ns and the clk0 pins by -0.13, -0.03 and -0.09 ns
 # at ss, which left u_bank0's registers 0.049 ns ahead of their clk0 at ss and 0.006 ns at ff
 # (the project's check asks 0.05 ns at each corner).
-# Such a macro gets a cell in front of the buffer that drives its clk0, beside that buffer's
-# input, taking the sizes below in turn, the strongest first. The new cell is legalized at once.
-# The timer counts the nets that an edit touches without their extracted wire, so the new cell's
-# input and output nets are given the wire capacitance of their pins' distance at 0.25 fF/um
+# Such a macro's clk0 buffer is tried weaker (trim_sizes), and a cell is tried in front of it,
+# beside its input, taking the sizes of trim_inserts in turn, the strongest first; of the two,
+# the one that meets both leads with the earlier clk0 is kept. The new cell is legalized at once.
+# The timer counts the nets that an edit touches without their extracted wire, so the two nets
+# of the resized or new cell are given the wire capacitance of their pins' distance at 0.25 fF/um
 # (the kit's layers have 0.14 to 0.21 fF/um to ground; the rest is for coupling). A size is kept
 # only if the clk0 pin stays 0.02 ns within the latest clock pin, its slew within 0.6 ns at ss
 # (the SDC's 0.75 ns less 20%), and the setup slack of the macro's outputs and the hold slack of
 # its inputs stay at 0.05 ns or at their value before, if that was less; the first size that
 # also meets both leads is taken, or else the one with the most lead at ff.
-# The first version of this round also tried other sizes for the clk0 branch's own cells and
+# The first version of this round tried other sizes for every cell of the clk0 branch, and
 # counted every touched net without wire. In run P14 it put a clkdlybuf4s15_1 in front of
 # u_bank0's clk0 buffer and made u_bank6's clkbuf_2 in that branch a clkdlybuf4s15_1; it had
 # counted those clk0 pins at 4.829 and 4.794 ns, and the final layout put them at 4.980 and
@@ -566,6 +567,7 @@ proc fix_round_timing {} {
 # late arrivals at ff: in the trim's first trial on P13's first round, u_bank2 read 0.066 ns
 # there and 0.073 ns in the check. 0.065 ns is that lead of P12's, which passed.
 set trim_lead {0.2 0.065} ;# ns: at ss from late arrivals, at ff from early ones
+set trim_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set trim_inserts {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 set trim_slew 0.6 ;# ns at ss
 set trim_wire_cap 0.00025 ;# pF/um
@@ -617,8 +619,20 @@ proc trim_distance {block a b} {
     return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$block getDbUnitsPerMicron])}]
 }
 
+# Whether a trial keeps clk0 within the latest pin less the margin, its slew, and the macro's
+# output setup and input hold slack; and whether it meets both leads.
+proc trim_fits {state latest floor_setup floor_hold} {
+    global trim_slew trim_insert_margin
+    return [expr {[dict get $state late] + $trim_insert_margin <= $latest && [dict get $state slew] <= $trim_slew \
+        && [dict get $state setup] >= $floor_setup && [dict get $state hold] >= $floor_hold}]
+}
+proc trim_meets {state} {
+    lassign $::trim_lead want_slow want_fast
+    return [expr {[dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast}]
+}
+
 proc trim_clock_leads {block} {
-    global trim_lead trim_inserts trim_slew trim_room trim_wire_cap trim_insert_margin
+    global trim_lead trim_sizes trim_inserts trim_room trim_wire_cap
     lassign $trim_lead want_slow want_fast
     set latest -1e9
     set sinks [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"]
@@ -656,6 +670,23 @@ proc trim_clock_leads {block} {
         set source [[[$last findITerm A] getNet] getFirstOutput]
         set floor_setup [expr {min($trim_room, [dict get $before setup])}]
         set floor_hold [expr {min($trim_room, [dict get $before hold])}]
+        # The clk0 buffer itself, weaker, its two nets given their pins' wire.
+        set original [[$last getMaster] getName]
+        set out_net [get_nets [[[$last findITerm X] getNet] getName]]
+        set in_net [get_nets [[[$last findITerm A] getNet] getName]]
+        set_load [expr {[trim_distance $block [$last findITerm X] [$inst findITerm clk0]] * $trim_wire_cap}] $out_net
+        set_load [expr {($source eq "NULL" ? 0.0 : [trim_distance $block $source [$last findITerm A]]) * $trim_wire_cap}] $in_net
+        set resized ""
+        foreach size $trim_sizes {
+            if {$size eq $original} continue
+            replace_cell [$last getName] $size
+            set state [trim_state $clk0 $reads $outputs $inputs]
+            utl::info FLW 969 "ECO trim: $name, [$last getName] as [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
+            if {[trim_fits $state $latest $floor_setup $floor_hold] && [trim_meets $state]} { set resized [list $size $state]; break }
+        }
+        replace_cell [$last getName] $original
+        set_load 0 $out_net
+        set_load 0 $in_net
         set added [fix_insert [[[$last findITerm A] getNet] getName] [lindex $trim_inserts 0] \
             [fix_xy [$last findITerm A]] clock_trim_delay [list [get_pins [$last getName]/A]]]
         set place [dict create]
@@ -672,23 +703,33 @@ proc trim_clock_leads {block} {
             if {$size ne [[$added getMaster] getName]} { replace_cell [$added getName] $size }
             set state [trim_state $clk0 $reads $outputs $inputs]
             utl::info FLW 969 "ECO trim: $name, [$added getName] before [$last getName] as [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
-            if {[dict get $state late] + $trim_insert_margin > $latest || [dict get $state slew] > $trim_slew \
-                || [dict get $state setup] < $floor_setup || [dict get $state hold] < $floor_hold} continue
-            set meets [expr {[dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast}]
-            if {$meets} { set best [list $size $state]; break }
+            if {![trim_fits $state $latest $floor_setup $floor_hold]} continue
+            if {[trim_meets $state]} { set best [list $size $state]; break }
             if {$best eq "" || [dict get $state lead_fast] > [dict get [lindex $best 1] lead_fast]} { set best [list $size $state] }
+        }
+        # A weaker clk0 buffer that meets both leads is taken where it leaves clk0 earlier than the
+        # added cell would; the added cell then goes.
+        if {$resized ne "" && ($best eq "" || ![trim_meets [lindex $best 1]] \
+            || [dict get [lindex $resized 1] late] < [dict get [lindex $best 1] late])} {
+            remove_buffers [$added getName]
+            lassign $resized size state
+            replace_cell [$last getName] $size
+            lappend added_cells [$last getName]
+            incr trimmed
+            utl::info FLW 967 "ECO trim: $text; [$last getName] made a [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
+            continue
         }
         if {$best eq "" || [dict get [lindex $best 1] lead_fast] <= [dict get $before lead_fast]} {
             remove_buffers [$added getName]
             lappend short $name
-            utl::warn FLW 964 "ECO trim: $text; no cell in front of [$last getName] helps."
+            utl::warn FLW 964 "ECO trim: $text; no cell in front of [$last getName], and no size of it, helps."
             continue
         }
         lassign $best size state
         if {[[$added getMaster] getName] ne $size} { replace_cell [$added getName] $size }
         lappend added_cells [$added getName]
         incr trimmed
-        if {[dict get $state lead_slow] < $want_slow || [dict get $state lead_fast] < $want_fast} { lappend short $name }
+        if {![trim_meets $state]} { lappend short $name }
         utl::info FLW 967 [format "ECO trim: %s; %s (%s) in front of %s, %.1f um from it and %.1f um from its driver: %s." \
             $text [$added getName] [string map {sky130_fd_sc_hd__ {}} $size] [$last getName] $out_wire $in_wire [trim_text $state]]
     }
