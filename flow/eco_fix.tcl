@@ -550,8 +550,9 @@ proc fix_round_timing {} {
 # Such a macro's clk0 buffer is tried weaker (trim_sizes), and a cell is tried in front of it,
 # beside its input, taking the sizes of trim_inserts in turn, the strongest first; of the two,
 # the one that meets both leads with the earlier clk0 is kept. The new cell is legalized at once.
-# The timer counts the nets that an edit touches without their extracted wire, so the two nets
-# of the resized or new cell are given the wire capacitance of their pins' distance at 0.25 fF/um
+# The timer counts the nets that an edit touches without their extracted wire from then on, even
+# after the edit is undone, so the two nets of the resized or new cell are given the wire
+# capacitance of their pins' distance at 0.25 fF/um
 # (the kit's layers have 0.14 to 0.21 fF/um to ground; the rest is for coupling). A size is kept
 # only if the clk0 pin stays 0.02 ns within the latest clock pin, its slew within 0.6 ns at ss
 # (the SDC's 0.75 ns less 20%), and the setup slack of the macro's outputs and the hold slack of
@@ -684,9 +685,10 @@ proc trim_clock_leads {block} {
             utl::info FLW 969 "ECO trim: $name, [$last getName] as [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
             if {[trim_fits $state $latest $floor_setup $floor_hold] && [trim_meets $state]} { set resized [list $size $state]; break }
         }
+        # Once resized, the buffer's nets have lost their extracted wire for good, so they keep the
+        # counted wire for the trials that follow. A first version set it back to zero here, and
+        # then counted u_bank0's clk0 with 0.153 ns of slew where the extracted wire gives 0.357 ns.
         replace_cell [$last getName] $original
-        set_load 0 $out_net
-        set_load 0 $in_net
         set added [fix_insert [[[$last findITerm A] getNet] getName] [lindex $trim_inserts 0] \
             [fix_xy [$last findITerm A]] clock_trim_delay [list [get_pins [$last getName]/A]]]
         set place [dict create]
