@@ -547,9 +547,9 @@ proc fix_round_timing {} {
 # moved those registers by 0.30, 0.39 and 0.29 ns and the clk0 pins by -0.13, -0.03 and -0.09 ns
 # at ss, which left u_bank0's registers 0.049 ns ahead of their clk0 at ss and 0.006 ns at ff
 # (the project's check asks 0.05 ns at each corner).
-# Such a macro's clk0 buffer is tried weaker (trim_sizes), and a cell is tried in front of it,
-# beside its input, taking the sizes of trim_inserts in turn, the strongest first; of the two,
-# the one that meets both leads with the earlier clk0 is kept. The new cell is legalized at once.
+# Such a macro's clk0 buffer is tried weaker (trim_sizes), and one that meets both leads is kept.
+# Otherwise a cell is tried in front of it, beside its input, taking the sizes of trim_inserts in
+# turn, the strongest first. The new cell is legalized at once.
 # The timer counts the nets that an edit touches without their extracted wire from then on, even
 # after the edit is undone, so the two nets of the resized or new cell are given the wire
 # capacitance of their pins' distance at 0.25 fF/um
@@ -632,6 +632,28 @@ proc trim_meets {state} {
     return [expr {[dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast}]
 }
 
+# Takes an added cell out again: its load goes back to the cell's input net. remove_buffers left
+# such a cell in place without a message (run P15's second trial, where u_bank6's trial cell
+# stayed as a clkdlybuf4s25_1 and its clk0 came to 5.257 ns).
+proc trim_unbuffer {block added} {
+    set name [$added getName]
+    set in_net [[$added findITerm A] getNet]
+    set out_net [[$added findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $added} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $added
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 994 "ECO trim: $name is still in the design after it was taken out."
+    }
+}
+
 proc trim_clock_leads {block} {
     global trim_lead trim_sizes trim_inserts trim_room trim_wire_cap
     lassign $trim_lead want_slow want_fast
@@ -688,6 +710,15 @@ proc trim_clock_leads {block} {
         # Once resized, the buffer's nets have lost their extracted wire for good, so they keep the
         # counted wire for the trials that follow. A first version set it back to zero here, and
         # then counted u_bank0's clk0 with 0.153 ns of slew where the extracted wire gives 0.357 ns.
+        # A weaker buffer that meets both leads is kept, and no cell is added.
+        if {$resized ne ""} {
+            lassign $resized size state
+            replace_cell [$last getName] $size
+            lappend added_cells [$last getName]
+            incr trimmed
+            utl::info FLW 967 "ECO trim: $text; [$last getName] made a [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
+            continue
+        }
         replace_cell [$last getName] $original
         set added [fix_insert [[[$last findITerm A] getNet] getName] [lindex $trim_inserts 0] \
             [fix_xy [$last findITerm A]] clock_trim_delay [list [get_pins [$last getName]/A]]]
@@ -709,20 +740,8 @@ proc trim_clock_leads {block} {
             if {[trim_meets $state]} { set best [list $size $state]; break }
             if {$best eq "" || [dict get $state lead_fast] > [dict get [lindex $best 1] lead_fast]} { set best [list $size $state] }
         }
-        # A weaker clk0 buffer that meets both leads is taken where it leaves clk0 earlier than the
-        # added cell would; the added cell then goes.
-        if {$resized ne "" && ($best eq "" || ![trim_meets [lindex $best 1]] \
-            || [dict get [lindex $resized 1] late] < [dict get [lindex $best 1] late])} {
-            remove_buffers [$added getName]
-            lassign $resized size state
-            replace_cell [$last getName] $size
-            lappend added_cells [$last getName]
-            incr trimmed
-            utl::info FLW 967 "ECO trim: $text; [$last getName] made a [string map {sky130_fd_sc_hd__ {}} $size]: [trim_text $state]."
-            continue
-        }
         if {$best eq "" || [dict get [lindex $best 1] lead_fast] <= [dict get $before lead_fast]} {
-            remove_buffers [$added getName]
+            trim_unbuffer $block $added
             lappend short $name
             utl::warn FLW 964 "ECO trim: $text; no cell in front of [$last getName], and no size of it, helps."
             continue
