@@ -377,5 +377,45 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - not routed
      - as P6
      - 45.0%
+   * - P13
+     - as P11 to the ECO's clock repair; 4de08fa (ECO fix and final stage)
+     - GDS and the project's clock check (no sign-off run; not taken)
+     - not read
+     - not read
+     - not read
+     - 0 (as P11)
+     - not read; 0 non-leaf clock segments below met3
+     - 95,401 synthesized
+     - 46.4% final
+   * - T21
+     - 4de08fa
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - as P6
+     - 45.0%
+   * - P14
+     - as P11 to the ECO's clock repair; 095a98e (ECO fix with its trim round, and final stage)
+     - GDS and a whole sign-off run: SIGNOFF PASS (not taken)
+     - +0.06 (sign-off, extracted)
+     - 0.00
+     - +0.06 (func, ff); +0.05 (shift, dm_ready, ff)
+     - 0 (as P11)
+     - 0 router markers; 0 antenna nets; DRC and LVS clean; 0 non-leaf clock segments below met3; electrical clean
+     - 95,401 synthesized, 0.8292 mm2 after routing
+     - 45.0% placed, 46.4% final
+   * - T22
+     - 095a98e
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - as P6
+     - 45.0%
 
 Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst``, ``pass5.rst``, ``pass6.rst``, ``pass7.rst``, ``pass8.rst``, ``pass9.rst``, ``pass10.rst``, ``pass11.rst`` and ``pass12.rst``. P11 ran the ECO stages of c57892d on P8's detailed route: the non-leaf clock nets routed first and alone on met3 and met4, every other net around them, and clock repair rounds, which left no non-leaf clock wire below met3 (``pass11.rst``). T18 is ``.ci/run`` on a clean clone of c57892d, P11's flow commit, with an empty HOME, run at low priority beside P11's sign-off run, which passed in 39 minutes. P12 ran the ECO fix and final stages of 41b5a9a on P11's ECO database, with the antenna buffer of a macro-driven net beside the macro's pin, and its whole sign-off run reads SIGNOFF PASS (``pass12.rst``). T19 is ``.ci/run`` on a clean clone of 41b5a9a, P12's flow commit, with an empty HOME, run at low priority beside P12's ECO fix stage, which passed in 46 minutes. T20 is ``.ci/run`` on a clean clone of 964976f, the commit of the P12 records, with an empty HOME, which passed in 42 minutes; the commits after it change only the verification notes and this table. P10 ran the ECO stage again with the non-leaf clock nets routed first and alone, on met3 and met4, in sessions of their own; its route steps did not reach a routed database in the session, and its flow commits were reverted (``pass10.rst``). T17 is ``.ci/run`` on a clean clone of e6e7661, the commit of the P10 records with P8's flow, with an empty HOME, which passed in 32 minutes; the commits after it change only the README and the records. T16 is ``.ci/run`` on a clean clone of fac3f83, P10's first ECO commit, with an empty HOME, run beside P10's ECO stage, which passed in 42 minutes. P9 rebuilt the tree and routes with the clk0 feeds above their leaf buffers and without fe_clk dummy loads; its layout was not taken and its tree-stage changes were reverted (``pass9.rst``). T15 is ``.ci/run`` on a clean clone of 8dfd318, the commit of the P9 records with P8's flow, with an empty HOME, which passed in 32 minutes; the commit after it adds only this row. T14 is ``.ci/run`` on a clean clone of 358b856, P9's tree-stage commit, with an empty HOME, run beside P9's route and ECO stages, which passed in 50 minutes. T13 is ``.ci/run`` on a clean clone of 2a49fba, the commit that joins the ECO stages' diode rounds after the P8 records, with an empty HOME, which passed in 29 minutes; the commit after it adds only this row. T12 is ``.ci/run`` on a clean clone of f7b3526, the commit of the P7 records and run table, with an empty HOME, which passed in 37 minutes; the commit after it adds only this row. T11 is ``.ci/run`` on a clean clone of fc8f686, the commit of P7's pending rows, with an empty HOME, run at low priority beside P7's sign-off run, which passed in 33 minutes; the commits after it change only the records, the README and a comment in flow/flow.mk. T10 is ``.ci/run`` on a clean clone of 4ee3a0f, the commit of the P6 records, with an empty HOME, which passed in 43 minutes; the commits after it change only the README and the run table. T9 is ``.ci/run`` on a clean clone of fc724b7 with an empty HOME, run at low priority beside the P6 flow, which passed in 38 minutes; the commits after it change only the final stage's hook, the pending list and the records. P5 is the ECO and final stages of commit 974c9b6 on P4's detailed route. T8 is ``.ci/run`` on a clean clone of b8ce1eb with an empty HOME, run at low priority beside the P4 flow, which passed in 46 minutes; the commits after it change only the ECO stage and the records. An earlier CI run on 1ffd627 failed in its early sign-off run on the scan inputs' zero functional budget (``sdc``), which b8ce1eb fixed. T7 is ``.ci/run`` on a clean clone of 7262cfc with an empty HOME, which passed in 42 minutes; the commits after it change only the ECO stage and the records. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
