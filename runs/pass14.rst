@@ -44,6 +44,6 @@ Diagnosis
 
 The trim round counted both new delays 0.13 to 0.15 ns short. On the final layout, the clkdlybuf4s15_1 in front of u_bank0's clk0 buffer stands 30 um from that buffer after legalization. It takes 0.437 ns, and the clkbuf_4 behind it slows from 0.426 to 0.453 ns on its slower edge, so clk0 comes to 4.980 ns (4.829 ns counted). u_bank6's resized clock_pad_323 takes 0.433 ns, against 0.194 ns as a clkbuf_2, and the clkbuf_4 behind it slows from 0.328 to 0.381 ns, so that clk0 comes to 4.920 ns (4.794 ns counted).
 
-A second trial on round fix's database explains part of this. There the new cell's output net was given the wire of its distance at 0.25 fF/um (6.8 fF for 27 um), and a clkbuf_1 was then counted 0.156 ns later than without that wire. The timer counts a net that an edit touches without its extracted wire, and a weak cell's delay depends strongly on that wire. The flow of run P15 keeps only the inserted cell, strongest size first, with that wire on both of its nets.
+A second trial on round fix's database explains part of this. There the new cell's output net was given the wire of its distance at 0.25 fF/um (6.8 fF for 27 um), and a clkbuf_1 was then counted 0.156 ns later than without that wire. The timer counts a net that an edit touches without its extracted wire, and a weak cell's delay depends strongly on that wire. The flows of runs P15 and P16 try only the clk0 buffer itself and a cell in front of it, strongest size first. Both nets of the tried cell are counted with that wire (``pass15.rst``, ``pass16.rst``).
 
 The pads themselves passed sign-off's timing and electrical checks in this run (below). The skew to the earliest sink is as in P13 (4.224 ns, u_bank1's skid_q[16]).
