@@ -8,7 +8,14 @@ set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set ::clock_pads {}
 set ::clock_read_margin 0.15
 
-source [file join [file dirname [info script]] clock_nodes.tcl]
+proc clock_is_node {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sky130_fd_sc_hd__clkbuf_* $master] || [string match sky130_fd_sc_hd__sdlclkp_* $master]}]
+}
+
+proc clock_output {inst} {
+    return [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+}
 
 # Pad names continue after any pads that the database holds already.
 proc clock_pad_name {} {
@@ -16,23 +23,6 @@ proc clock_pad_name {} {
     set name "clock_pad_$::clock_pad_count"
     incr ::clock_pad_count
     return $name
-}
-
-# One clkbuf_2 between head and its net, at xy in database units.
-proc clock_pad_in_front {head xy region} {
-    set name [clock_pad_name]
-    set inst [odb::dbInst_create $::clock_pad_block $::clock_pad_master $name]
-    set net [odb::dbNet_create $::clock_pad_block "${name}_clock"]
-    $net setSigType CLOCK
-    set input [$head getNet]
-    $head disconnect
-    $head connect $net
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $net
-    $inst setLocation {*}$xy
-    $inst setPlacementStatus PLACED
-    if {$region ne "NULL"} { $region addInst $inst }
-    return $inst
 }
 
 proc clock_arrival {iterm} {
@@ -70,7 +60,6 @@ proc clock_latest {net step} {
 }
 
 set ::clock_pad_block $block
-set ::clock_pad_master $pad_master
 set ::clock_pad_count 0
 set pad_count 0
 set port_net [[$block findBTerm core_clk] getNet]
@@ -86,7 +75,18 @@ foreach step {0.26 0.19 0.19 0.19 0.19} rounding {0.0 0.2 0.0 0.0 0.0} {
         lassign [$head getAvgXY] found x y
         set region [[$head getInst] getRegion]
         for {set i 0} {$i < $count} {incr i} {
-            set inst [clock_pad_in_front $head [list $x $y] $region]
+            set name [clock_pad_name]
+            set inst [odb::dbInst_create $block $pad_master $name]
+            set net [odb::dbNet_create $block "${name}_clock"]
+            $net setSigType CLOCK
+            set input [$head getNet]
+            $head disconnect
+            $head connect $net
+            [$inst findITerm A] connect $input
+            [$inst findITerm X] connect $net
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            if {$region ne "NULL"} { $region addInst $inst }
             set head [$inst findITerm A]
             incr pad_count
             incr added
@@ -125,7 +125,18 @@ for {set round 0} {$round < 6} {incr round} {
         set feed [[[$clk0 getNet] getFirstOutput] getInst]
         set head [$feed findITerm A]
         lassign [$head getAvgXY] found x y
-        clock_pad_in_front $head [list $x $y] [$feed getRegion]
+        set name [clock_pad_name]
+        set inst [odb::dbInst_create $block $pad_master $name]
+        set net [odb::dbNet_create $block "${name}_clock"]
+        $net setSigType CLOCK
+        set input [$head getNet]
+        $head disconnect
+        $head connect $net
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {[$feed getRegion] ne "NULL"} { [$feed getRegion] addInst $inst }
         incr pad_count
         incr added
     }

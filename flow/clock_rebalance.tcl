@@ -20,7 +20,14 @@ set ::rebalance_lead_slow 0.15 ;# ns
 set ::rebalance_lead_fast 0.10 ;# ns
 set ::rebalance_fast_late [expr {1.05 / 0.95}]
 
-source [file join [file dirname [info script]] clock_nodes.tcl]
+proc rebalance_is_node {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sky130_fd_sc_hd__clkbuf_* $master] || [string match sky130_fd_sc_hd__sdlclkp_* $master]}]
+}
+
+proc rebalance_output {inst} {
+    return [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+}
 
 # Arrivals are read once, before any pad is taken out, because each removal leaves the merged
 # net without parasitics; later figures are the snapshot less the delay removed above.
@@ -60,7 +67,7 @@ proc rebalance_is_pad {inst} {
 # The next cell of a branch below a pad, which has one load.
 proc rebalance_next {pad} {
     set next {}
-    foreach iterm [[[clock_output $pad] getNet] getITerms] {
+    foreach iterm [[[rebalance_output $pad] getNet] getITerms] {
         if {[$iterm isInputSignal]} { lappend next [$iterm getInst] }
     }
     if {[llength $next] != 1} {
@@ -75,8 +82,8 @@ proc rebalance_sinks {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[clock_is_node $load]} {
-            set output [clock_output $load]
+        if {[rebalance_is_node $load]} {
+            set output [rebalance_output $load]
             if {[$output getNet] eq "NULL"} continue
             lappend sinks {*}[rebalance_sinks [$output getNet]]
         } elseif {[[$load getMaster] getType] ne "CORE_ANTENNACELL"} {
@@ -104,6 +111,19 @@ proc rebalance_keeps_read_rule {sinks delays} {
     return 1
 }
 
+proc rebalance_remove_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+}
+
 # Walks the tree from a net and takes out the pads that may go, or with dry set only records
 # what that would remove. Returns the number of pads.
 proc rebalance_walk {net target dry} {
@@ -113,14 +133,14 @@ proc rebalance_walk {net target dry} {
         if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
     }
     foreach load $loads {
-        if {![clock_is_node $load]} continue
+        if {![rebalance_is_node $load]} continue
         while {[rebalance_is_pad $load]} {
             set next [rebalance_next $load]
             if {[dict exists $::rebalance_gone [$load getName]]} {
                 set load $next
                 continue
             }
-            set sinks [rebalance_sinks [[clock_output $load] getNet]]
+            set sinks [rebalance_sinks [[rebalance_output $load] getNet]]
             set delays [rebalance_pad_delays $load]
             set late [lindex $delays 0]
             set times [lmap sink $sinks {rebalance_now $sink late}]
@@ -138,14 +158,14 @@ proc rebalance_walk {net target dry} {
                 if {$dry} {
                     dict set ::rebalance_gone [$load getName] 1
                 } else {
-                    clock_remove_pad $load
+                    rebalance_remove_pad $load
                 }
                 incr removed
             }
             set load $next
         }
-        if {![clock_is_node $load]} continue
-        set output [clock_output $load]
+        if {![rebalance_is_node $load]} continue
+        set output [rebalance_output $load]
         if {[$output getNet] eq "NULL"} continue
         incr removed [rebalance_walk [$output getNet] $target $dry]
     }

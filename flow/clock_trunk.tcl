@@ -307,85 +307,48 @@ foreach coarse_pin [clock_loads $port_net] {
 utl::info FLW 975 "$clone_count gate and level clones."
 
 # TRUNK
-# Every coarse gate sees the same four stages from the mouth: a root, a head, a branch and a
-# regional driver. Each branch stands on the line from its regional drivers to the mouth, where
-# the head's wire and its own net carry the same load. P16's trunk gave every regional driver a
-# chain of its own from the mouth, and its latest pin met five clkbuf_16 stages and a balancing
-# clkbuf_2 between the port and its coarse gate.
+# Regional clkbuf_16 drivers stand among the coarse gates, each driving one group of them within
+# the local limit. Each regional driver then gets its own chain of repeaters to the channel mouth,
+# evenly spaced and no segment longer than the segment limit, so that a region 2.5 mm away sees
+# two stages before its driver. Run P4's trunk grew levels instead (regional groups of regional
+# drivers, and repeaters placed by load): the bottom-row banks met five clkbuf_16 stages between
+# the root and their coarse gates, one of them 0.17 mm from the stage before it, and ended latest
+# (4.88 ns at the slow corner on the routed wires, before padding). Each chain's head stands at
+# the mouth, where the root buffers drive the heads. A segment of 1.2 mm of met3 with a clkbuf_16 at its end is about 0.27 pF.
 source [file join [file dirname [info script]] clock_root.tcl]
+lassign $::clock_entry_xy entry_x entry_y
 set local_limit 0.3 ;# pF
-# The farthest regional drivers lie about 2.9 mm of wire (0.62 pF) from the mouth, which two
-# stages cover at this limit and three at 0.3 pF.
-set branch_limit 0.36 ;# pF
+set segment_um 1200.0
 set trunk_count 0
 foreach group [clock_partition [clock_loads $port_net] $local_limit] {
     clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 [clock_centroid $group] $group
     incr trunk_count
 }
-
-# Point on the line from a group's centre to the mouth where head and branch carry the same load.
-proc clock_branch_point {group mouth limit} {
-    lassign [clock_centroid $group] cx cy
-    lassign $mouth mx my
-    set head_pin 0.0075
-    set low 0.0
-    set high 1.0
-    for {set step 0} {$step < 20} {incr step} {
-        set f [expr {($low + $high) / 2}]
-        set at [list [expr {$cx + $f * ($mx - $cx)}] [expr {$cy + $f * ($my - $cy)}]]
-        set head [expr {$head_pin + $::clock_wire_cap * (abs($mx - [lindex $at 0]) + abs($my - [lindex $at 1]))}]
-        set branch [clock_group_cap $group $at]
-        if {$branch > $head} { set high $f } else { set low $f }
-    }
-    if {max($head, $branch) > $limit} { return {} }
-    return [list $at $head $branch]
-}
-
-
-# BRANCHES
-set regionals [clock_loads $port_net]
-set branch_groups {}
-for {set k 1} {$k <= [llength $regionals]} {incr k} {
-    set groups [clock_kmeans $regionals $k]
-    set points {}
-    foreach group $groups {
-        set point [clock_branch_point $group $::clock_entry_xy $branch_limit]
-        if {$point eq {}} { set points {}; break }
-        lappend points $point
-    }
-    if {[llength $points] > 0} {
-        foreach group $groups point $points { lappend branch_groups [list $group $point] }
-        break
-    }
-}
-if {[llength $branch_groups] == 0} {
-    utl::error FLW 938 "Clock trunk: no split of the [llength $regionals] regional drivers fits the branch limit."
-}
-set branch_count 0
-foreach entry $branch_groups {
-    lassign $entry group point
-    lassign $point at head branch
-    clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 $at $group
-    utl::info FLW 939 [format "Clock branch at (%.0f, %.0f) um: %d regional drivers, head %.3f pF, branch %.3f pF." \
-        {*}$at [llength $group] $head $branch]
-    incr branch_count
-}
-
-# HEADS AND ROOTS
 set entry_count 0
-foreach group [clock_partition [clock_loads $port_net] $branch_limit $::clock_entry_xy] {
-    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy $group
+foreach regional [clock_loads $port_net] {
+    lassign [clock_pin_xy $regional] x y
+    set distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
+    set stages [expr {max(1, int(ceil($distance / $segment_um)))}]
+    set head [list $regional]
+    for {set k 1} {$k < $stages} {incr k} {
+        set f [expr {double($k) / $stages}]
+        set at [list [expr {$x + $f * ($entry_x - $x)}] [expr {$y + $f * ($entry_y - $y)}]]
+        set repeater [clock_insert clock_trunk sky130_fd_sc_hd__clkbuf_16 $at $head]
+        set head [list [$repeater findITerm A]]
+        incr trunk_count
+    }
+    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy $head
     incr entry_count
 }
-
-# A second root adds its input to the port's net; on P8's placement it left the latest register
-# 0.02 ns later than one root for ten heads.
+# Two root buffers in parallel at the mouth share the heads, each within about 0.1 pF; one root
+# for all 27 heads of a trial on P4's placement took 0.68 ns behind the port at placement
+# parasitics. Both stand at the end of the port's one channel wire.
 set heads [clock_loads $port_net]
-set root_count [expr {max(1, int(ceil([llength $heads] * 0.0075 / 0.1)))}]
-set per_root [expr {int(ceil(double([llength $heads]) / $root_count))}]
-for {set r 0} {$r < $root_count} {incr r} {
-    set part [lrange $heads [expr {$r * $per_root}] [expr {($r + 1) * $per_root - 1}]]
-    if {[llength $part] == 0} continue
-    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy $part
+if {[llength $heads] > 1} {
+    set half [expr {([llength $heads] + 1) / 2}]
+    clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy [lrange $heads 0 [expr {$half - 1}]]
+    if {[llength $heads] > $half} {
+        clock_insert clock_entry sky130_fd_sc_hd__clkbuf_16 $::clock_entry_xy [lrange $heads $half end]
+    }
 }
-utl::info FLW 974 "Clock trunk: $trunk_count regional drivers, $branch_count branches, $entry_count heads and $root_count roots."
+utl::info FLW 974 "Clock trunk: $entry_count chain heads and $trunk_count regional drivers and repeaters."

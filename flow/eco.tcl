@@ -3,7 +3,12 @@ source [file join [file dirname [info script]] eco_session.tcl]
 # PARASITICS OF THE ROUTED WIRES
 # From eco_extract.tcl, run on the same database in a session of its own: the slow corner
 # with the kit's maximum RC and the fast corner with its minimum, as sign-off extracts them.
-eco_read_parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 
 lassign [eco_snapshot $block] cell_before net_before
 

@@ -63,13 +63,3 @@ proc eco_changes {block cell_before net_before} {
     lassign [eco_touched $block $cell_before $net_before] changed_cells touched
     return "$changed_cells cells new, resized or moved; [llength $touched] nets touched"
 }
-
-# The extraction of eco_extract.tcl, run on the same database in a session of its own.
-proc eco_read_parasitics {} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
-    }
-    report_worst_slack -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance
-}

@@ -7,8 +7,12 @@
 # then neither saw nor rewrote. The route's markers, if any, and the antenna diode rounds follow.
 # A clock net that the router moves here can again run below met3; the clock repair rounds that
 # follow take such nets up (eco_clock_repair.tcl).
-source [file join [file dirname [info script]] eco_route_session.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
+source [file join [file dirname [info script]] eco_route_procs.tcl]
+source [file join [file dirname [info script]] clock_route.tcl]
 
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set clock_nets [clock_guides_nonleaf_nets $block]
 set clock_names [lmap net $clock_nets {$net getName}]
 set label "ECO diodes"
@@ -27,4 +31,10 @@ diode_rounds $block 3 $clock_names $route_args ECO
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
 report_placement_check
 
-eco_route_finish $block $clock_nets $label
+set reach [expr {round($::clock_route_reach_um * $dbu)}]
+lassign [clock_route_low_count $clock_nets $reach] low low_nets
+utl::info FLW 974 "$label: $low segments of non-leaf clock nets below met3 beyond their pins, on $low_nets nets."
+if {![design_is_routed]} {
+    utl::error FLW 982 "$label: the design has unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

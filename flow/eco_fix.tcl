@@ -15,7 +15,12 @@ source [file join [file dirname [info script]] eco_route_procs.tcl]
 # each pin that is still over the antenna ratio. Only the nets that these edits touch are routed
 # again. The timing reports at the end read the extraction from before the edits, so the nets
 # routed again carry stale or no parasitics there; the final stage extracts the result.
-eco_read_parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]

@@ -65,11 +65,11 @@ global-place: floorplan
 place: global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_nodes.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl padding.tcl clock_root.tcl clock_trunk.tcl clock_balance.tcl scan_port_delay.tcl useful_skew.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl antenna_repair.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_COMMON)
-ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_session.tcl eco_common.tcl eco.tcl clock_guides.tcl clock_nodes.tcl clock_rebalance.tcl)
-ECO_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_session.tcl eco_route_session.tcl eco_common.tcl eco_route_procs.tcl clock_guides.tcl clock_route.tcl)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_extract.tcl eco_session.tcl eco_common.tcl eco.tcl clock_guides.tcl clock_rebalance.tcl)
+ECO_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,padding.tcl global_route.tcl eco_session.tcl eco_common.tcl eco_route_procs.tcl clock_guides.tcl clock_route.tcl)
 ECO_CLOCK_INPUTS = $(FLOW_STAMPS)/eco $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_clock.tcl
 ECO_REPAIR_COMMON = $(ECO_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,clock_repair.tcl eco_clock_repair.tcl)
 ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/eco_clock $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_route.tcl

@@ -54,8 +54,6 @@ foreach port_name {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
         if {[llength $new_cells] != 1} {
             utl::error FLW 953 "$port_name: [llength $new_cells] new delay cells found after insert_buffer, one expected."
         }
-        # A held cell keeps unconnected supply pins until the final stage joins them.
-        global_connect
         set_dont_touch [get_cells [lindex $new_cells 0]]
         estimate_parasitics -placement
         incr added

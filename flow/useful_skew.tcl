@@ -41,7 +41,17 @@ foreach gate $gates {
     while {$room > 0.2} {
         set pad [[[$clock_pin getNet] getFirstOutput] getInst]
         if {![string match clock_pad_* [$pad getName]]} break
-        clock_remove_pad $pad
+        # The pad's input net takes over its loads.
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
         set room [expr {$room - 0.2}]
         incr removed
     }
