@@ -68,7 +68,7 @@ The second read-clock line is the fast corner. Utilization (46.4%, cells 0.8321 
 
 The shift mode repeats the two electrical misses. The faults class failed because its clean run fails on the project's clock-layer check. Routing, antennas, DRC, LVS, power (128.93 mW, P16 129.67 mW) and the other classes pass, and setup reads +0.10 ns at ss. The figures that ``--record`` wrote to ``runs/signoff.csv`` were not kept, since the file holds those of the layout signed off, P16's. The capacitance of u_bank5's dout0[11] was already over its limit on the ECO's extraction (0.03 pF, -0.00 in ``report_check_types``). The ECO fix stage repairs no macro output pin. scan_out[4]'s slew rose after the fix round routed its nets again. The trim round reads it at 0.81 ns but repairs no slew.
 
-The latest pin is u_bank7's clk0. Its path, on the final layout with sign-off's extraction rules (probe script, outside the flow):
+The clock nets of the final layout are drawn in ``pass17_clocks.png`` (the final report's clock picture). The latest pin is u_bank7's clk0. Its path, on the final layout with sign-off's extraction rules (probe script, outside the flow):
 
 .. list-table::
    :header-rows: 1
