@@ -6,14 +6,16 @@ module vdsp_cdc_fifo #(
   // WRITE SIDE
   input  logic                   wr_clk,        // free-running
   input  logic                   wr_rst_n,
+  input  logic                   wr_clear,      // synchronous clear at this edge
   input  logic                   wr_valid,      // store wr_data at this edge
   input  logic [WIDTH-1:0]       wr_data,
   output logic [$clog2(DEPTH):0] wr_used,       // never below the true fill level
 
   // READ SIDE
   input  logic                   rd_clk,        // free-running
-  input  logic                   rd_gated_clk,  // must run while rd_valid is high
+  input  logic                   rd_gated_clk,  // must run while rd_valid or rd_clear is high
   input  logic                   rd_rst_n,
+  input  logic                   rd_clear,      // synchronous clear at this edge
   output logic                   rd_valid,
   output logic [WIDTH-1:0]       rd_data,
   input  logic                   rd_pop,
@@ -45,16 +47,19 @@ module vdsp_cdc_fifo #(
 
   vdsp_clock_gate u_write_gate (
     .clk       (wr_clk),
-    .enable    (wr_valid),
+    .enable    (wr_valid | wr_clear),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   assign write_count_next = write_count + 1'b1;
 
-  // The write gate opens only for wr_valid, so every edge of write_clk is a write.
+  // The write gate opens only for wr_valid or wr_clear, so every other edge of write_clk is a write.
   always_ff @(posedge write_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      write_count <= '0;
+      write_gray  <= '0;
+    end else if (wr_clear) begin
       write_count <= '0;
       write_gray  <= '0;
     end else begin
@@ -64,6 +69,7 @@ module vdsp_cdc_fifo #(
   end
 
   // STORAGE
+  // A clearing edge also stores wr_data in the entry at the write pointer, which no read then takes.
   logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -95,6 +101,9 @@ module vdsp_cdc_fifo #(
     if (!rd_rst_n) begin
       read_count <= '0;
       read_gray  <= '0;
+    end else if (rd_clear) begin
+      read_count <= '0;
+      read_gray  <= '0;
     end else if (rd_pop) begin
       read_count <= read_count_next;
       read_gray  <= to_gray(read_count_next);
@@ -102,6 +111,8 @@ module vdsp_cdc_fifo #(
   end
 
   // POINTER SYNCHRONIZERS
+  // They have no synchronous clear. Each follows the other side's pointer, which is held at zero
+  // for longer than two edges of this side while the clear lasts.
   logic [ADDR_BITS:0] write_gray_synced;
   logic [ADDR_BITS:0] read_gray_synced;
 

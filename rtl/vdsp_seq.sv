@@ -655,15 +655,18 @@ module vdsp_seq (
   logic        grant_now;
   logic        wait_take;
   logic        sptr_write;
-  logic [13:0] credit_sum;
-  logic [13:0] available_sum;
+  logic [13:0] room;
+  logic [12:0] grant_count;
   logic        sample_clk;
 
   assign grant_now = front_advance & is_grant;
   assign wait_take = front_advance & is_wait;
   assign sptr_write = reg_write & (config_index[7:0] == REG_SPTR);
-  assign credit_sum = {1'b0, credit_q} - {13'd0, sample_take} + (grant_now ? {1'b0, ir[12:0]} : 14'd0);
-  assign available_sum = {1'b0, available_q} + {13'd0, sample_take} - (wait_take ? {1'b0, ir[12:0]} : 14'd0);
+
+  // GRANT never lifts credit plus available samples above 8191, so the
+  // 13-bit count holds every sample written and needs no saturation.
+  assign room = 14'h1fff - ({1'b0, credit_q} + {1'b0, available_q});
+  assign grant_count = ({1'b0, ir[12:0]} < room) ? ir[12:0] : room[12:0];
 
   vdsp_clock_gate u_sample_gate (
     .clk       (unit_clk),
@@ -678,8 +681,8 @@ module vdsp_seq (
       available_q <= 13'd0;
       sptr_q <= 12'd0;
     end else begin
-      credit_q <= credit_sum[13] ? 13'h1fff : credit_sum[12:0];
-      available_q <= available_sum[13] ? 13'h1fff : available_sum[12:0];
+      credit_q <= credit_q - {12'd0, sample_take} + (grant_now ? grant_count : 13'd0);
+      available_q <= available_q + {12'd0, sample_take} - (wait_take ? ir[12:0] : 13'd0);
       if (sptr_write) begin
         sptr_q <= config_data[11:0];
       end else if (sample_take) begin

@@ -41,8 +41,8 @@ module vdsp_stream_in (
   logic fe_reset_own_n;
   logic core_reset_fe_n;   // core_rst_n on fe_clk
   logic fe_reset_core_n;   // fe_rst_n on core_clk
-  logic fe_side_rst_n;
-  logic core_side_rst_n;
+  logic fe_side_clear;
+  logic core_side_clear;
 
   vdsp_reset_sync #(.ASYNC_ASSERT(1'b1)) u_fe_reset_sync (
     .clk       (fe_clk),
@@ -66,9 +66,11 @@ module vdsp_stream_in (
   );
 
   // Either reset clears both sides of the FIFO, because clearing one pointer
-  // alone would replay or skip words.
-  assign fe_side_rst_n   = fe_reset_own_n & core_reset_fe_n;
-  assign core_side_rst_n = core_rst_sync_n & fe_reset_core_n;
+  // alone would replay or skip words. A side's own reset clears it
+  // asynchronously; the copy of the other side's reset clears it at an edge,
+  // so that the registers it feeds, which keep running, see ordinary data.
+  assign fe_side_clear   = ~core_reset_fe_n;
+  assign core_side_clear = ~fe_reset_core_n;
 
   // FRONT-END PIN REGISTERS
   logic                          pin_valid;
@@ -79,8 +81,11 @@ module vdsp_stream_in (
   // word, so it falls while two entries are still free. After a reset it
   // rises at the earliest about two fe_clk periods after the later pin
   // release, by when the core side has left reset on the faster clock.
-  always_ff @(posedge fe_clk or negedge fe_side_rst_n) begin
-    if (!fe_side_rst_n) begin
+  always_ff @(posedge fe_clk or negedge fe_reset_own_n) begin
+    if (!fe_reset_own_n) begin
+      pin_valid <= 1'b0;
+      fe_ready  <= 1'b0;
+    end else if (fe_side_clear) begin
       pin_valid <= 1'b0;
       fe_ready  <= 1'b0;
     end else begin
@@ -105,13 +110,15 @@ module vdsp_stream_in (
     .DEPTH (FIFO_DEPTH)
   ) u_fifo (
     .wr_clk       (fe_clk),
-    .wr_rst_n     (fe_side_rst_n),
+    .wr_rst_n     (fe_reset_own_n),
+    .wr_clear     (fe_side_clear),
     .wr_valid     (pin_valid),
     .wr_data      (pin_data),
     .wr_used      (fifo_write_used),
     .rd_clk       (core_clk),
     .rd_gated_clk (parser_clk),
-    .rd_rst_n     (core_side_rst_n),
+    .rd_rst_n     (core_rst_sync_n),
+    .rd_clear     (core_side_clear),
     .rd_valid     (fifo_valid),
     .rd_data      (fifo_data),
     .rd_pop       (fifo_pop),
@@ -126,7 +133,7 @@ module vdsp_stream_in (
 
   vdsp_clock_gate u_parser_gate (
     .clk       (core_clk),
-    .enable    (fifo_valid | parser_busy),
+    .enable    (fifo_valid | parser_busy | core_side_clear),
     .scan_en   (scan_en),
     .gated_clk (parser_clk)
   );
@@ -160,8 +167,18 @@ module vdsp_stream_in (
   assign payload_pop = fifo_pop & in_payload;
 
   // PARSER STATE
-  always_ff @(posedge parser_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge parser_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      remaining      <= '0;
+      next_index     <= '0;
+      packet_samples <= 1'b0;
+      packet_kind    <= KIND_CODE;
+      sample_valid   <= 1'b0;
+      config_valid   <= 1'b0;
+      start_valid    <= 1'b0;
+      bad_packet     <= 1'b0;
+      buffer_half    <= 1'b0;
+    end else if (core_side_clear) begin
       remaining      <= '0;
       next_index     <= '0;
       packet_samples <= 1'b0;
