@@ -127,12 +127,12 @@ Every word on ``fe_data`` belongs to a packet. The first word is a header, and b
      - start address in 8:0
      - none
 
-Unused header bits must be zero. A header of any other kind is dropped alone, and sets the sticky status bit ``BADPKT``. Addresses within a ``CODE`` or ``COEF`` packet count up and wrap from 511 to 0. Register indices count up, and a write to an index that the map below does not list is ignored.
+Unused header bits must be zero. A header of any other kind is dropped alone, and sets the sticky status bit ``BADPKT``. Addresses within a ``CODE`` or ``COEF`` packet count up and wrap from 511 to 0. Register indices count up and wrap from 0xFF to 0x00, and a write to an index that the map below does not list is ignored.
 
 Sample words
 ~~~~~~~~~~~~
 
-Each sample word is written to vector memory at the sample pointer ``SPTR``, which then counts up modulo 4096. A sample word may be written only while the sample credit is above zero. Each sample written takes one credit and adds one to the count of available samples. The microcode gives credit with ``GRANT`` and takes available samples with ``WAIT``. While the credit is zero, sample words wait in the input buffer and ``fe_ready`` falls once the buffer is full, so no word is ever lost.
+Each sample word is written to vector memory at the sample pointer ``SPTR``, which then counts up modulo 4096. A sample word may be written only while the sample credit is above zero. Each sample written takes one credit and adds one to the count of available samples. The microcode gives credit with ``GRANT`` and takes available samples with ``WAIT``. ``GRANT`` never lifts the credit plus the available samples above 8191, so the count of available samples never exceeds 8191 and keeps every sample written, and a program that needs more samples in one ``WAIT`` than 8191 less the credit it holds must take some with an earlier ``WAIT`` first. While the credit is zero, sample words wait in the input buffer and ``fe_ready`` falls once the buffer is full, so no word is ever lost.
 
 A sample write uses its bank only in a cycle in which no operation reads or writes that bank. When the input buffer is half full, there is credit, and the bank is busy, the pipeline is held for one cycle, which frees every bank. The order of sample writes against operation accesses to other words is therefore free, and a program must not read a word before the matching ``WAIT`` has returned.
 
@@ -376,7 +376,7 @@ Control instructions
      - issues nothing until every earlier operation has written back and at least count samples are available, then takes them
    * - ``GRANT``
      - count in 12:0
-     - adds count to the sample credit (the credit saturates at 8191)
+     - adds count to the sample credit, but no more than 8191 less the credit and the available samples
    * - ``HALT``
      -
      - issues nothing more. The sequencer is halted once every earlier operation has written back
@@ -384,12 +384,12 @@ Control instructions
      -
      - sends the status word to the result stream in issue order, and clears the sticky bits
 
-Loops cost no issue slots beyond the ``LOOP`` instruction itself, and the branch back from the end address takes none. Loops of different levels may nest and may share an end address. At an end address the innermost active loop that ends there branches back while it has iterations left, and a loop that has finished is left. A ``JUMP`` or ``LOOP`` must not be the last instruction of a loop body, and the instruction after a ``JUMP`` is never issued. The program counter wraps from 511 to 0. A core reset leaves the sequencer halted.
+Loops cost no issue slots beyond the ``LOOP`` instruction itself, and the branch back from the end address takes none. Loops of different levels may nest and may share an end address. At an end address the innermost active loop that ends there, the one started last, branches back while it has iterations left. A loop that has finished is left, and the next active loop out that ends there decides in the same slot. A ``JUMP`` out of a loop body leaves the loop active. A loop is left only at its end address after its last pass, or when a ``LOOP`` of its level or a ``START`` replaces it. A ``JUMP`` or ``LOOP`` must not be the last instruction of a loop body, and the instruction after a ``JUMP`` is never issued. The program counter wraps from 511 to 0. A core reset leaves the sequencer halted.
 
 Address generators
 ~~~~~~~~~~~~~~~~~~
 
-Each generator has a base ``B`` (from ``SETA``), an offset ``O`` and its register. It gives ``(B + O) mod 512``, or ``(B + rev(O)) mod 512`` in bit-reversed mode, where ``rev`` reverses the low ``width`` bits of O (1 to 9) and drops the rest. After each step ``O = (O + stride) mod modulus``, and the stride must be less than the modulus. ``CPTR`` steps by ``CSTEP`` modulo 512 after every operation with ``cinc`` set.
+Each generator has a base ``B`` (from ``SETA``), an offset ``O`` and its register. It gives ``(B + O) mod 512``, or ``(B + rev(O)) mod 512`` in bit-reversed mode, where ``rev`` reverses the low ``width`` bits of O (1 to 9) and drops the rest. After each step ``O = (O + stride) mod modulus``, and the stride must be less than the modulus. ``CPTR`` steps by ``CSTEP`` modulo 512 after every operation with ``cinc`` set. A write to ``RAGU``, ``WAGU`` or ``CSTEP`` keeps the base, the offset and ``CPTR``, and applies from the next step. The offset must then be below the new modulus, which a ``SETA`` ensures.
 
 Status word
 ~~~~~~~~~~~
@@ -404,7 +404,7 @@ Status word
    * - 1
      - ``BADPKT``, sticky: a header of unknown kind was dropped
    * - 28:16
-     - available samples, when ``STAT`` reached the write path
+     - available samples (0 to 8191, exact), when ``STAT`` reached the write path
 
 ``STAT`` reads the status seven cycles after its issue, so it includes every conflict of the operations issued before it.
 

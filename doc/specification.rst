@@ -143,16 +143,16 @@ Clocks and resets
 
 A reset of either domain clears the whole FIFO and the packet parser, because clearing one pointer alone would replay or skip words. Each side combines both reset pins through synchronizers on its clock, four in all.
 
-=================  ========  ==========  ==================  ============================================
-Synchronizer       Clock     Pin         Asserted            Resets
-=================  ========  ==========  ==================  ============================================
-core reset         core_clk  core_rst_n  asynchronously      the whole core, FIFO read side and parser
-core copy          core_clk  fe_rst_n    at a core_clk edge  FIFO read side and parser
-front-end copy     fe_clk    core_rst_n  at an fe_clk edge   input register, FIFO write side, ``fe_ready``
-front-end reset    fe_clk    fe_rst_n    asynchronously      input register, FIFO write side, ``fe_ready``
-=================  ========  ==========  ==================  ============================================
+=================  ========  ==========  ==================  ====================  ============================================
+Synchronizer       Clock     Pin         Asserted            Clears                Registers
+=================  ========  ==========  ==================  ====================  ============================================
+core reset         core_clk  core_rst_n  asynchronously      asynchronously        the whole core, FIFO read side and parser
+core copy          core_clk  fe_rst_n    at a core_clk edge  at a core_clk edge    FIFO read side and parser
+front-end copy     fe_clk    core_rst_n  at an fe_clk edge   at an fe_clk edge     input register, FIFO write side, ``fe_ready``
+front-end reset    fe_clk    fe_rst_n    asynchronously      asynchronously        input register, FIFO write side, ``fe_ready``
+=================  ========  ==========  ==================  ====================  ============================================
 
-All four release at an edge of the clock they sit on, and ``test_mode`` bypasses all four. A cross-domain copy is asserted through the synchronizer, which keeps it from changing a register of the receiving domain in mid-cycle. The pointer synchronizers are inside these resets. A front-end reset must not change the write pointer that the core side samples before the core copy has stopped the parser, because a torn pointer would let the parser take a word that was never written.
+All four release at an edge of the clock they sit on, and ``test_mode`` bypasses all four. A cross-domain copy is asserted through the synchronizer and acts as a synchronous clear, because the registers it clears feed registers of a domain that keeps running (the sequencer's credit, count and hold, the SRAM pin registers, the FIFO entries). Its path is then ordinary data, timed at setup and hold in every mode, where an asynchronous clear would reach those registers through clear-to-output arcs that static timing leaves out by default. The clock gates of the parser and of the FIFO's write pointer open for the clear. The pointer synchronizers are reset only by their own side's reset, and they follow the other side's pointer, which a clear holds at zero for longer than their two stages. A front-end reset must not change the write pointer that the core side samples before the core copy has stopped the parser, because a torn pointer would let the parser take a word that was never written.
 
 The minimum low time of either pin is set by the slower clock. The far copy asserts up to three ``fe_clk`` periods after the pin falls (two stages, and one more when the first stage goes metastable). One more period keeps both sides of the FIFO in reset together before either releases. That is 4 x 27.344 = 109.4 ns, and the interface specification states 110 ns, alone or together. The ``core_clk`` copy of ``fe_rst_n`` asserts within 3 x 13.333 = 40 ns.
 

@@ -60,6 +60,13 @@ if {$corner eq "slow"} {
     result skew [expr {$latest - $earliest <= 0.7}] [format "%.3f ns, %.3f to %.3f ns (limit 0.7 ns)" [expr {$latest - $earliest}] $earliest $latest]
 }
 
+# MEAN ARRIVAL
+# The demapper port's budgets count from this arrival (the SDC's at_mean_arrival), so the chip clocks
+# the demapper's port registers at it.
+set mean [mean_clock_arrival core_clk]
+set timed [string is double -strict $mean]
+result mean_arrival $timed [expr {$timed ? [format "%.3f ns mean core_clk arrival at the registers" $mean] : "no mean arrival: $mean"}]
+
 # READ-DATA REGISTERS AGAINST THEIR MACRO
 # The macro drives dout0 again just after its own rising clk0, and its model has no arc for
 # that, so each read-data and skid register must be clocked no later than clk0, less the hold uncertainty.
