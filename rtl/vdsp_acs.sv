@@ -1,11 +1,16 @@
 // Branch metrics and add-compare-select butterfly of one slice.
 module vdsp_acs #(
+  parameter int SLICES = 16,
   parameter int BUTTERFLY = 0
 ) (
   // E1
   input  logic [2:0]  soft0,       // r0
   input  logic [2:0]  soft1,       // r1
   input  logic        half,        // h
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Sixteen slices run half-steps and never read it
+  input  logic        quarter,     // q
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [6:0]  generator0,  // G0
   input  logic [6:0]  generator1,  // G1
   output logic [12:0] branch,      // {n - m, n, m}
@@ -27,7 +32,12 @@ module vdsp_acs #(
   logic [3:0] metric_m;
   logic [3:0] metric_n;
 
-  assign state_twice = {1'b0, half, SLOT, 1'b0};
+  if (SLICES < 16) begin : g_quarter
+    assign state_twice = {1'b0, half, quarter, SLOT[2:0], 1'b0};
+  end else begin : g_half
+    assign state_twice = {1'b0, half, SLOT, 1'b0};
+  end
+
   assign code0 = ^(generator0 & state_twice);
   assign code1 = ^(generator1 & state_twice);
   assign metric_m = {1'b0, soft0 ^ {3{code0}}} + {1'b0, soft1 ^ {3{code1}}};

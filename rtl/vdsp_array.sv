@@ -1,4 +1,4 @@
-// Datapath of Salida-VDSP: crossbar, sixteen slices, path metrics and write path.
+// Datapath of Salida-VDSP: crossbar, slices, path metrics and write path.
 module vdsp_array
   import vdsp_pkg::*;
 #(
@@ -23,7 +23,10 @@ module vdsp_array
 );
 
   // CROSSBAR
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Lanes of absent slices are zero and not read
   logic [15:0][15:0] lane;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][5:0]   digit_one;
   logic [1:0][5:0]   digit_two;
   logic [1:0][5:0]   digit_negative;
@@ -103,8 +106,11 @@ module vdsp_array
   // SLICES
   logic [15:0][5:0][12:0] rows;
   logic [15:0][5:0]       signs;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Absent slices read no metrics
   logic [15:0][7:0]       metric_p;
   logic [15:0][7:0]       metric_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0][7:0]       next_low;
   logic [15:0][7:0]       next_high;
   logic [15:0][15:0]      result;
@@ -166,7 +172,8 @@ module vdsp_array
       );
 
       vdsp_slice #(
-        .INDEX (slot)
+        .SLICES (SLICES),
+        .INDEX  (slot)
       ) u_slice (
         .clk            (slice_clk),
         .scan_en        (scan_en),
@@ -201,16 +208,20 @@ module vdsp_array
       assign next_high[slot] = slice_high;
       assign result[slot] = slice_result;
     end else begin : g_absent
+      // An absent slot writes the result of the slot eight lower, so every bank
+      // receives a result.
       assign rows[slot] = '0;
       assign signs[slot] = '0;
       assign next_low[slot] = '0;
       assign next_high[slot] = '0;
-      assign result[slot] = '0;
+      assign result[slot] = result[slot - 8];
     end
   end
 
   // PATH METRICS
-  vdsp_metrics u_metrics (
+  vdsp_metrics #(
+    .SLICES (SLICES)
+  ) u_metrics (
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (advance),
@@ -222,7 +233,9 @@ module vdsp_array
   );
 
   // WRITE PATH
-  vdsp_shuffle u_shuffle (
+  vdsp_shuffle #(
+    .SLICES (SLICES)
+  ) u_shuffle (
     .ctl_sx     (ctl_sx),
     .result     (result),
     .write_data (write_data),

@@ -1,26 +1,30 @@
 // Result word assembly and shuffle-exchange of the write path.
 module vdsp_shuffle
   import vdsp_pkg::*;
-(
+#(
+  parameter int SLICES = 16
+) (
   /* verilator lint_off UNUSEDSIGNAL */
   // Only class, write-path mode and output word are read here
   input  op_ctl_t           ctl_sx,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [15:0][15:0] result,      // formatted result of slice s
+  input  logic [15:0][15:0] result,      // formatted result of slot t
   output logic [255:0]      write_data,  // V[b] in bits 32b+31:32b
   output logic [31:0]       out_data     // V[outw]
 );
 
   // RESULT WORDS
+  // Below sixteen slices ACS runs on slots 0-7, and a complex MAC group that is not complete
+  // takes the results of the group two lower.
   logic [7:0][31:0] word;
   logic [31:0]      decisions;
 
   for (genvar slot = 0; slot < 16; slot++) begin : g_decision
-    assign decisions[2*slot +: 2] = result[slot][1:0];
+    assign decisions[2*slot +: 2] = result[(SLICES < 16) ? slot % 8 : slot][1:0];
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_word
-    localparam int GROUP = index % 4;
+    localparam int GROUP = (index % 4 < SLICES / 4) ? index % 4 : index % 4 - 2;
 
     always_comb begin
       case (ctl_sx.cls)

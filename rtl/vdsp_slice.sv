@@ -2,6 +2,7 @@
 module vdsp_slice
   import vdsp_pkg::*;
 #(
+  parameter int SLICES = 16,
   parameter int INDEX = 0
 ) (
   input  logic             clk,
@@ -15,8 +16,11 @@ module vdsp_slice
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]       shift,
   input  logic [14:0]      rounding,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Slices 8 and up of a smaller array have no butterfly
   input  logic [6:0]       generator0,
   input  logic [6:0]       generator1,
+  /* verilator lint_on UNUSEDSIGNAL */
   // E1
   input  logic [15:0]      lane,            // L[s]
   input  logic [11:0]      cross_operand,   // CMAC multiplicand of slices 4g+2 and 4g+3
@@ -29,8 +33,10 @@ module vdsp_slice
   output logic [5:0][12:0] rows,
   output logic [5:0]       signs,
   // E2
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]       metric_p,
   input  logic [7:0]       metric_q,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]       next_low,
   output logic [7:0]       next_high,
   // SX
@@ -40,6 +46,8 @@ module vdsp_slice
   localparam int POSITION = INDEX % 4;
   localparam bit LEAD = (INDEX % 2) == 0;
   localparam bit UPPER_GROUP = INDEX >= 8;
+  localparam bit COMPLEX = INDEX < 4 * (SLICES / 4);  // in a complete complex MAC
+  localparam bit TRELLIS = SLICES >= 16 || INDEX < 8;  // has a butterfly
 
   // E1 DECODE
   logic e1_mac;
@@ -51,9 +59,9 @@ module vdsp_slice
   logic e1_load;
 
   assign e1_mac = ctl_e1.cls == CL_MAC;
-  assign e1_cmac = ctl_e1.cls == CL_CMAC;
+  assign e1_cmac = COMPLEX && ctl_e1.cls == CL_CMAC;
   assign e1_product = e1_mac | (e1_cmac & LEAD);
-  assign e1_acs = ctl_e1.cls == CL_ACS;
+  assign e1_acs = TRELLIS && ctl_e1.cls == CL_ACS;
   assign e1_gfmac = ctl_e1.cls == CL_GFMAC;
   assign e1_gf = e1_gfmac | ctl_e1.cls == CL_GFMUL;
   assign e1_load = advance & ctl_e1.valid & (e1_product | e1_acs | e1_gf | ctl_e1.cls == CL_MOVE | ctl_e1.cls == CL_GFLD);
@@ -68,8 +76,8 @@ module vdsp_slice
 
   assign e2_gfmac = ctl_e2.valid && ctl_e2.cls == CL_GFMAC;
   assign e2_gfld = ctl_e2.valid && ctl_e2.cls == CL_GFLD;
-  assign e2_acc = advance & ctl_e2.valid & (ctl_e2.cls == CL_MAC | (ctl_e2.cls == CL_CMAC & LEAD));
-  assign e2_result = advance & ctl_e2.valid & (ctl_e2.cls == CL_MOVE | ctl_e2.cls == CL_GFMUL | ctl_e2.cls == CL_ACS);
+  assign e2_acc = advance & ctl_e2.valid & (ctl_e2.cls == CL_MAC | (ctl_e2.cls == CL_CMAC & LEAD & COMPLEX));
+  assign e2_result = advance & ctl_e2.valid & (ctl_e2.cls == CL_MOVE | ctl_e2.cls == CL_GFMUL | (ctl_e2.cls == CL_ACS & TRELLIS));
   assign e2_e = advance & (e2_gfmac | e2_gfld);
   assign e2_k = advance & e2_gfld;
 
@@ -116,22 +124,31 @@ module vdsp_slice
   logic [12:0] branch;
   logic [1:0]  decision;
 
-  vdsp_acs #(
-    .BUTTERFLY (INDEX)
-  ) u_acs (
-    .soft0      (lane[2:0]),
-    .soft1      (lane[10:8]),
-    .half       (ctl_e1.sub),
-    .generator0 (generator0),
-    .generator1 (generator1),
-    .branch     (branch),
-    .branch_e2  (stage[12:0]),
-    .metric_p   (metric_p),
-    .metric_q   (metric_q),
-    .next_low   (next_low),
-    .next_high  (next_high),
-    .decision   (decision)
-  );
+  if (TRELLIS) begin : g_butterfly
+    vdsp_acs #(
+      .SLICES    (SLICES),
+      .BUTTERFLY (INDEX)
+    ) u_acs (
+      .soft0      (lane[2:0]),
+      .soft1      (lane[10:8]),
+      .half       (ctl_e1.sub),
+      .quarter    (ctl_e1.add),
+      .generator0 (generator0),
+      .generator1 (generator1),
+      .branch     (branch),
+      .branch_e2  (stage[12:0]),
+      .metric_p   (metric_p),
+      .metric_q   (metric_q),
+      .next_low   (next_low),
+      .next_high  (next_high),
+      .decision   (decision)
+    );
+  end else begin : g_no_butterfly
+    assign branch = '0;
+    assign next_low = '0;
+    assign next_high = '0;
+    assign decision = '0;
+  end
 
   // GF MULTIPLIER
   // A GFMAC or GFLD one slot ahead is still in E2, so its new e and k are taken from the stage register.

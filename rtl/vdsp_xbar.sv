@@ -98,7 +98,10 @@ module vdsp_xbar
   end
 
   // X2 LANE SELECT AND OPERAND REGISTERS
+  /* verilator lint_off UNUSEDSIGNAL */
+  // A smaller array reads only the fields of its own slices
   logic [63:0] pattern;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign pattern = {pattern_word[2*ctl_x2.xp + 1], pattern_word[2*ctl_x2.xp]};
 
