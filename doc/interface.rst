@@ -1,7 +1,7 @@
 Salida-VDSP interface
 =====================
 
-Salida-VDSP runs vector microcode on sixteen slices. This note gives what is seen at the ports, the packet and microcode formats, the registers and the result of every operation, so that the block can be verified from it. Timing inside the block is given only where software or the neighbours can see it.
+Salida-VDSP runs vector microcode on sixteen slices, or on 8 to 15 in a build with a smaller ``SLICES`` parameter. This note gives what is seen at the ports, the packet and microcode formats, the registers and the result of every operation, so that the block can be verified from it. Timing inside the block is given only where software or the neighbours can see it.
 
 Ports
 -----
@@ -296,7 +296,7 @@ Vector operations
      - step the coefficient pointer after this operation
    * - 0
      - ``add``
-     - ``CMAC``: add the addend lanes
+     - ``CMAC``: add the addend lanes. ``ACS``: quarter, below sixteen slices only
 
 Bits that a class does not use must be zero. The read address comes from the read address generator, which steps after every operation with a non-zero ``rmask``. The write address comes from the write address generator, which steps after every operation with a non-zero ``wmask``. Both are taken at issue. ``MAC`` and ``CMAC`` read the coefficient memory at the coefficient pointer ``CPTR``.
 
@@ -351,7 +351,67 @@ A 12-bit multiplier operand is bits 15:4 of its 16-bit lane or coefficient half,
 ``GFLD``
   For every slice, ``k[s] = L[s][15:8]`` and ``e[s] = L[s][7:0]``, and ``W`` is as for ``MOVE``.
 
-The accumulators, the metric store and the GF registers ``e`` and ``k`` have no reset, so a program starts each with ``clr`` or ``GFLD``. ``MAC``, ``CMAC``, ``GFMUL`` and ``GFMAC`` count as 16, 4, 16 and 16 multiplies (complex MACs for ``CMAC``), and ``ACS`` as 16 butterflies.
+The accumulators, the metric store and the GF registers ``e`` and ``k`` have no reset, so a program starts each with ``clr`` or ``GFLD``. At sixteen slices ``MAC``, ``CMAC``, ``GFMUL`` and ``GFMAC`` count as 16, 4, 16 and 16 multiplies (complex MACs for ``CMAC``), and ``ACS`` as 16 butterflies.
+
+Fewer than sixteen slices
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The formulas above name sixteen slots t = 0 to 15, and at ``SLICES`` = 16 every slot is a slice. With ``SLICES`` = S below 16, slice s is slot s for s < S and slots S to 15 have no slice. Issue rate, latency, hazards and holds are as at sixteen slices, and bit 0 of ``ACS`` must be 0 at sixteen.
+
+Slice s receives ``L[s]`` from its pattern field as before, and the fields of slices S to 15 have no effect. A kernel reaches lanes 8 to 15 with slices 0 to 7 through a pattern that sends those lanes there (``XPATkL`` = 0xFEDC_BA98, for example).
+
+Every class has a bound B. The result of a slot t at or above B is the result of slot t - 8, so ``W[k]`` with k at or above B/2 repeats ``W[k-4]``, and where a formula reads ``L[t]``, ``acc[t]``, ``e[t]`` or ``k[t]`` of a slot t >= S it reads those of slot t - 8. The work per operation follows from the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - B
+     - Work per operation
+   * - ``MOVE``, ``GFLD``
+     - S
+     - S lanes
+   * - ``MAC``
+     - S
+     - S multiplies
+   * - ``GFMUL``, ``GFMAC``
+     - S
+     - S GF(2^8) multiplies
+   * - ``CMAC``
+     - 4 * floor(S/4)
+     - floor(S/4) complex MACs
+   * - ``ACS``
+     - 8
+     - 8 butterflies
+
+At S = 8 every class gives ``W[4..7] = W[0..3]``, so in straight mode bank 7 receives ``W[3]``. A kernel that writes eight different words to a row at S = 8 uses two operations: one with lanes 0 to 7 in slices 0 to 7 and ``wmask`` 0x0F, and one with lanes 8 to 15 in slices 0 to 7 and ``wmask`` 0xF0.
+
+``CMAC``
+  Complex MAC g exists only when its slots 4g to 4g+3 are all slices (4g + 3 < S). A slice at or above 4 * floor(S/4) leaves its accumulator unchanged on ``CMAC``. Only groups 2 and 3 negate their product with ``sub``, so below twelve slices ``sub`` has no effect and a kernel forms y - wx with a negated twiddle in the coefficient memory.
+
+``ACS``
+  Bit 0 is the quarter q, and a step of the 64-state trellis takes four operations, (h, q) = (0, 0), (0, 1), (1, 0) and (1, 1) in this order, with h = ``sub``. Slice s < 8 runs butterfly ``j = 16h + 8q + s`` by the rules above, and slices 8 and up do no ACS work. Bit 2s of D is the decision of state j and bit 2s+1 that of state j + 32, bits 16 to 31 repeat bits 0 to 15, and ``W[k] = D`` for every k.
+
+  The new metrics of a quarter are stored or held as the table shows. Metrics are held because a later quarter of the same step still reads the old ones. With ``clr`` set, the operation reads the initial metrics in place of the store, and with h = 0 the store's states 16 to 63 are also set to 32. A program sets ``clr`` on the (0, 0) quarter of its first step.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - (h, q)
+       - States stored
+       - States held
+     * - (0, 0)
+       - 0 to 7
+       - 32 to 39
+     * - (0, 1)
+       - 8 to 15
+       - 40 to 47
+     * - (1, 0)
+       - 16 to 23, and the held 32 to 47
+       - 48 to 55
+     * - (1, 1)
+       - 24 to 31 and 56 to 63, and the held 48 to 55
+       -
 
 Control instructions
 ~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +509,7 @@ The cross-domain half of each reset is asserted and released through synchronize
 Throughput and the 4K symbol
 ----------------------------
 
-At 75 MHz the array sustains one vector operation per cycle: four complex MACs, sixteen butterflies or sixteen GF multiplies.
+At 75 MHz the array sustains one vector operation per cycle, which at sixteen slices is four complex MACs, sixteen butterflies or sixteen GF multiplies. The FFT figures below are for sixteen slices.
 
 A 4K symbol fills all eight banks, so the next symbol waits in the front end while the FFT and the readout run. The 4096-point FFT is 12 radix-2 stages of 2048 butterflies. A ``CMAC`` with ``add`` and ``sub`` does two butterflies (y + wx and y - wx for two pairs that share a twiddle), so the stages take 12,288 operations, plus a drain of 8 slots at each stage boundary (96). Four reordering passes between groups of stages move the symbol with ``MOVE`` operations. A ``MOVE`` that read and wrote all eight banks would meet its own successor's write at distance 7, so each operation moves half a row (four banks) and a pass takes 1024 operations. The FFT therefore takes at most 16,600 cycles. The readout sends 4096 words at one per cycle. Credit is granted after the readout, so ``fe_ready`` can stay low for up to 20,700 cycles (276 us) of every 4K symbol. At 9.142857 Msample/s the front end must buffer at least 2,524 words, and we plan it at 2,560. The bench drives back-to-back 4K symbols at this rate and reports the longest time ``fe_ready`` is low.
 

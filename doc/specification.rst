@@ -1,7 +1,7 @@
 Salida-VDSP design specification
 ================================
 
-Salida-VDSP is the vector DSP of the demodulator. A sequencer fetches microcode from a 512-word control store and issues one vector operation per cycle to sixteen slices. Operands come from eight vector banks through a 16-lane crossbar, results go back through a shuffle-exchange stage, and a coefficient memory broadcasts twiddles and code constants to all slices. Samples and configuration packets enter on the front-end port at the west edge, and results leave on the demapper port at the east edge.
+Salida-VDSP is the vector DSP of the demodulator. A sequencer fetches microcode from a 512-word control store and issues one vector operation per cycle to the slice array, sixteen slices in the built design. Operands come from eight vector banks through a 16-lane crossbar, results go back through a shuffle-exchange stage, and a coefficient memory broadcasts twiddles and code constants to all slices. Samples and configuration packets enter on the front-end port at the west edge, and results leave on the demapper port at the east edge.
 
 What is seen at the ports and registers is defined by the interface specification, and it wins wherever this note differs from it.
 
@@ -18,7 +18,7 @@ Names
    * - top module
      - ``salida_vdsp``
    * - slice count
-     - parameter ``SLICES``, 16 by default, accepted 8 to 16
+     - parameter ``SLICES``, 16 by default and in the built design, accepted 8 to 16
    * - clocks (SDC names = ports)
      - ``core_clk`` 13.333 ns, ``fe_clk`` 27.344 ns
    * - modes
@@ -56,11 +56,11 @@ Units
      - ``vdsp_xbar``
      - 16 lanes of 16 bits, any lane to any slice, two register stages (X1, X2)
    * - slice
-     - ``vdsp_slice`` (16)
+     - ``vdsp_slice`` (``SLICES``)
      - ``vdsp_mac`` (12x12 multiply, 32-bit accumulate, rounding, saturation), ``vdsp_acs`` (radix-2 butterfly, 8-bit modulo metrics), ``vdsp_gfmul`` (GF(2^8) multiply)
    * - path metrics
      - ``vdsp_metrics``
-     - 64 x 8-bit metric store, 16 holding registers, fixed trellis wiring
+     - 64 x 8-bit metric store, 16 holding registers (24 below sixteen slices), fixed trellis wiring
    * - shuffle-exchange
      - ``vdsp_shuffle``
      - write-path modes of the SX stage, combinational into the write-data registers
@@ -75,6 +75,8 @@ Units
      - SRAM macro with pin registers, ``sky130_fd_sc_hd__sdlclkp_4``, two-flop synchronizer, reset synchronizer with test bypass, Gray-pointer FIFO
 
 Slices 4g to 4g+3 form complex MAC g. In E1 slice 4g compresses its partial products of ac with the negated ones of bd from slice 4g+1, and slice 4g+2 compresses ad with bc from slice 4g+3. The multiplier operands of slices 4g+2 and 4g+3 are therefore the lanes of slices 4g and 4g+1, and their lanes carry the addend. Each complex MAC keeps one accumulator for I and one for Q, each rounded and saturated once, and partner slices are placed side by side.
+
+A build with ``SLICES`` below 16 has slices 0 to ``SLICES`` - 1 only. The crossbar drives no operand register for an absent slot, and the array fills each absent slot's result with that of the slot eight lower, so every bank still receives a result. Slices 8 and up have no butterfly, and a slice outside a complete group of four takes no part in ``CMAC``. The shuffle-exchange stage takes the ``CMAC`` words of a missing group from the group two lower and the ``ACS`` decisions of slots 8 to 15 from slots 0 to 7. The interface specification gives the results. At 16 slices none of these generate branches is built.
 
 Pipeline
 --------
@@ -99,7 +101,7 @@ The read of an operation issued in slot 0 is sampled at the edge that ends cycle
 
 The fetch address drives the control store's pins two cycles before IS, and the word is in its read-data register during IS. The next fetch address depends only on the program counter and the loop registers, so loops cost no issue slots.
 
-The ACS loop is one cycle by architecture. Path-metric store, add, modulo compare, select and the fixed trellis wiring back to the store all lie in E2. The loop does not pass through the SRAMs, the bank crossbar or SX, because in back-to-back trellis operations SX carries the decision words of an earlier half-step. A 64-state step is two half-steps of 16 butterflies, and the first half-step's new metrics would overwrite metrics that the second still reads, for any split of the butterflies. The 16 holding registers keep them until the second half-step ends.
+The ACS loop is one cycle by architecture. Path-metric store, add, modulo compare, select and the fixed trellis wiring back to the store all lie in E2. The loop does not pass through the SRAMs, the bank crossbar or SX, because in back-to-back trellis operations SX carries the decision words of an earlier half-step. A 64-state step is two half-steps of 16 butterflies, and the first half-step's new metrics would overwrite metrics that the second still reads, for any split of the butterflies. The 16 holding registers keep them until the second half-step ends. Below sixteen slices a step is four quarter steps of eight butterflies on slices 0 to 7. The first two hold states 32 to 47 as before, and the third holds states 48 to 55 in a second set of eight registers, because the fourth still reads them.
 
 Memories
 --------
