@@ -146,7 +146,7 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
      - Both resets at 110 ns from the start state. Then ``fe_rst_n`` alone, ``core_rst_n`` alone and both together, each 16 times in the middle of a sample packet, with the assertion swept over 75 ns in 5 ns steps from the edge that took a word, so that it falls in every cycle of the word's way through the crossing. After each, the next packet is offered in the first cycle after release, and memory is read back: the words written must be a prefix of the cut packet, followed by the next packet. ``core_rst_n`` six times and ``fe_rst_n`` three times while results leave under back-pressure.
      - R6, S4
    * - ``stream``
-     - Loads with ``fe_valid`` offered 35% and 50% of the time, and 512 ``MAC`` results under ``dm_ready`` at 30, 90, 5, 60, 15 and 100%. Two grants of 8191 saturate the credit, so the last of 8192 samples waits in the input buffer until the next ``GRANT``.
+     - Loads with ``fe_valid`` offered 35% and 50% of the time, and 512 ``MAC`` results under ``dm_ready`` at 30, 90, 5, 60, 15 and 100%. Two grants of 8191 give 8191 credit in all, so the last of 8192 samples waits in the input buffer until the next ``GRANT``. Then the bound on ``GRANT`` after a core reset: ``GRANT`` 8191, and ``GRANT`` 100 about 4,000 cycles later while 8,291 samples arrive at the port rate, which must add nothing, so 100 samples wait in the input buffer. The status words must read 8191 available samples after 45,000 cycles, 0 after ``WAIT`` 8191, 100 after a last ``GRANT`` 100, and 0 after ``WAIT`` 100, and the late samples are read back across the wrap of ``SPTR``. The first status word is read while samples still arrive, so only its sticky bits are compared. A count that saturates at 8191 loses the 100 samples, and the run ends at its watchdog in ``WAIT`` 100.
      - R7
    * - ``halt``
      - ``HALT`` right after operations, one of them writing, and the write read back. ``HALT`` with 17 words (the result buffer exactly full) and with 41 words under ``dm_ready`` low for 3000 cycles. A restart by ``START`` after 5000 idle cycles. ``WAIT`` right after 128 copy operations while samples arrive at a quarter of the port rate, then the last row written, all copies and the samples read back.

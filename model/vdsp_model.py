@@ -4,6 +4,7 @@ MASK32 = 0xFFFFFFFF
 BANKS = 8
 ROWS = 512
 SLICES = 16
+SAMPLE_LIMIT = 8191
 
 # INSTRUCTION CLASSES
 NOP, MOVE, MAC, CMAC, ACS, GFMUL, GFMAC, GFLD = range(8)
@@ -196,6 +197,8 @@ class Vdsp:
                 self.registers[SPTR] = (address + 1) % 4096
                 self.credit -= 1
                 self.available += 1
+                if self.available > SAMPLE_LIMIT:
+                    raise ModelError("more than 8191 samples available")
             else:
                 slot = self.landing.get(self.position)
                 if self.running and slot is not None and slot > self.program_slot:
@@ -281,7 +284,7 @@ class Vdsp:
         elif cls == GRANT:
             if self.packet is not None and self.packet["kind"] == SAMPLES:
                 self._check_stat_window("GRANT")
-            self.credit = min(8191, self.credit + (word & 0x1FFF))
+            self.credit += min(word & 0x1FFF, SAMPLE_LIMIT - self.credit - self.available)
         elif cls == HALT:
             self._drain()
             self.running = False

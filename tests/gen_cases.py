@@ -9,7 +9,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from vdsp_model import (Vdsp, ModelError, MASK32, SHIFT, CSTEP, RAGU, SPTR, LOOP0, XPAT,  # noqa: E402
-                        gf_multiply, parity)
+                        STATUS_AVAILABLE_MASK, gf_multiply, parity)
 from vdsp_asm import (move, mac, cmac, acs, gfmul, gfmac, gfld, nop, jump, seta, wait, grant, halt,  # noqa: E402
                       stat, samples, code, coef, regs, start, agu, pattern, Program, READ, WRITE, COEFFICIENT)
 
@@ -770,7 +770,7 @@ def case_resets():
 # STREAM HANDSHAKES
 
 def case_stream():
-    case = Case("stream", 18, timeout_us=600)
+    case = Case("stream", 18, timeout_us=1400)
     rng = case.rng
     case.boot()
     case.op(FEVALID, 35)
@@ -819,6 +819,48 @@ def case_stream():
     for _ in range(2):
         case.send(samples(rng.getrandbits(32) for _ in range(4096)))
     case.end()
+
+    # GRANT stops at 8191 less the credit and the available samples, so 100 of 8291 samples wait in the input
+    # buffer until the last GRANT, and the available count never passes 8191
+    case.op(RESET, CORE)
+    case.op(DELAY, 110_000)
+    case.op(RELEASE, CORE)
+    case.op(CYCLES, 16)
+    case.model.core_reset()
+    settle = [nop()] * 8
+    program = Program(300)
+    program.emit(grant(8191))
+    program.loop(1, 8, "early")
+    program.loop(0, 500, "early")
+    program.label("early")
+    program.emit(nop())
+    program.emit(stat(), *settle, grant(100))
+    program.loop(1, 90, "late")
+    program.loop(0, 500, "late")
+    program.label("late")
+    program.emit(nop())
+    program.emit(stat(), *settle, wait(8191), stat(), *settle, grant(100))
+    program.loop(0, 600, "arrive")
+    program.label("arrive")
+    program.emit(nop())
+    program.emit(stat(), *settle, wait(100), stat(), seta(READ, 511))
+    readback(program, 14, "wrapped")
+    program.emit(halt())
+    case.send(case.install(program))
+    case.op(SENT)
+    case.begin()
+    words = [rng.getrandbits(32) for _ in range(8291)]
+    case.send([start(300)] + sum((samples(words[first:first + 4096]) for first in range(0, len(words), 4096)), []))
+    # The first status word is read while samples still arrive, so only its sticky bits are known.
+    result = case.model.out[case.mark:]
+    status, _ = result[0]
+    result[0] = (status, MASK32 & ~STATUS_AVAILABLE_MASK)
+    expected = [status >> 16 & 0x1FFF for status, _ in result[1:5]]
+    if expected != [8191, 0, 100, 0]:
+        raise ModelError(f"available counts {expected} after the bounded GRANT")
+    if [value for value, _ in result[5:]] != words[8184:8291] + words[4195:4200]:
+        raise ModelError("samples after the last GRANT are not where SPTR put them")
+    case.end([result])
     return case
 
 
