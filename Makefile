@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all ci function bench mutants early fourstate flow-tests scan-shift gated-share check-clock idle-power cases signoff clean
+.PHONY: all ci function bench mutants early fourstate slices8 flow-tests scan-shift gated-share check-clock idle-power cases signoff clean
 
 all: place
 
@@ -18,6 +18,10 @@ cases:
 
 fourstate:
 	bash scripts/fourstate.sh
+
+# The FFT, Viterbi and Reed-Solomon runs with the design at SLICES = 8, the smallest accepted size.
+slices8:
+	bash scripts/slices8.sh
 
 # Tests of the flow's own report reading (tests/flow).
 flow-tests:
@@ -44,7 +48,7 @@ early: global-place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early -j $(JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: function ci-flow early check-floorplan fourstate flow-tests
+ci: function ci-flow early check-floorplan fourstate slices8 flow-tests
 
 # SIGN-OFF
 # The command's run, then the project's own checks on the final layout; every one runs, and

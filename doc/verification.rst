@@ -14,6 +14,8 @@ Reference model
 
 Holds are not modelled, because they never change a result.
 
+The model takes the slice count (``Vdsp(slices=8)``, 16 by default, 8 to 16 accepted). Below 16 a slot at or above its class's boundary repeats the result, accumulator, GF registers and operand of the slot eight below it, a ``CMAC`` runs only its complete groups of four slices, and an ``ACS`` runs a quarter step on slices 0 to 7, with bit 0 of the word as the quarter and a second set of eight holding registers for states 48 to 55.
+
 Words whose value is not known are carried as unknown: memory that was never written, accumulators before ``clr``, GF registers before ``GFLD``, and everything that a core reset leaves undefined. A result word that depends on one stops the generator. So does a bank conflict that the case did not ask for, a conflict, ``GRANT`` or ``WAIT`` within eight slots after a ``STAT`` (which reads the status seven cycles after its issue), and two programs that overlap in the control store.
 
 The model writes a sample as soon as there is credit for it. That is one of the orders that the specification allows, and no case reads a sample before its ``WAIT`` or reads the available count while samples are still on their way. A configuration word that arrives while a program runs lands in a slot that the specification leaves free. The model takes that slot as a parameter. Where the result depends on it, the generator runs the model for every slot and keeps each distinct outcome as an allowed one.
@@ -165,6 +167,30 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
      -
 
 The ``symbols4k`` schedule is a stand-in with the operation count of the interface specification, not a transform. Each of 12 stages is 1024 in-place ``CMAC`` butterflies with ``add`` and ``sub`` over the whole symbol, plus 8 slots at its end. After every third stage a reordering pass of 1024 ``MOVE`` operations on half rows exchanges neighbouring banks. The pass moves every half row once, in two loops over the 512 rows, and the ``LOOP`` slot between the loops keeps every two moves that are seven slots apart on opposite halves. From the end of ``WAIT`` to the first readout operation the model counts 16,523 slots, within the 16,600 cycles of the specification, and the readout takes 4,096.
+
+Eight slices
+------------
+
+The statement of work accepts 8 to 16 slices, and the kernels must run at every accepted size. ``make slices8`` (``scripts/slices8.sh``, part of ``make ci``) builds the testbench unchanged in Icarus below ``tests/slices8_tb.sv``, a top that sets ``SLICES`` of ``dut`` to 8 by ``defparam`` and fails if it did not take. It then runs the four cases below, each of which must end with ``BENCH PASS``. The sign-off bench does not override the design's parameters, so these runs are not among its twelve. The script also fails on a missing tool or kit file, a compile error and a 900 s time-out, and its work folder is ``build/slices8`` (or ``SLICES8_WORK``). The generator writes these cases with the others.
+
+With eight slices an operation forms ``W[0..3]`` only and ``W[4..7]`` repeat them, so the runs reach lanes 8 to 15 through crossbar patterns (pattern 1 gives slices 0 to 7 the lanes of banks 4 to 7) and read banks 4 to 7 back through the same pattern. The FFT, Reed-Solomon and first Viterbi runs write bank 7, which receives ``W[3]`` in straight mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``slices8_viterbi``
+     - Two decodes of 200 and 100 steps with 7 and 3 strong bit errors, the symbols in lanes 8, 11, 13 and 14. A trellis step is four ``ACS`` quarters, (0,0), (0,1), (1,0) and (1,1), back to back over all four patterns, and every decision word is sent. The first decode sets ``clr`` on all four quarters of its first step, the second only on the first quarter. The generator traces back from state 0 with four decision words a step and must recover both messages. One more step writes its decision words to all eight banks of four rows, which are read back.
+   * - ``slices8_noiseless``
+     - ``POLY`` at its reset value, 120 bits (114 random, then six zeros) through the K = 7, rate 1/2 encoder, soft symbols 0 and 7 without noise, in lanes 9, 10, 12 and 15. The traceback from state 0 must give all 114 message bits.
+   * - ``slices8_fft``
+     - Two 32-point transforms side by side in five radix-2 stages of constant geometry. A row holds x and y of both transforms for two butterflies, and each butterfly pair takes two ``CMAC`` operations, the second with the negated twiddle, because ``sub`` has no group to act on below 12 slices (it is set on every second row and must change nothing). The shuffle write path puts the results on all eight banks. Every operation sends a word, and the spectrum is read back. The generator compares it with a direct DFT divided by 32: the largest difference is 26.5 against a bound of 107.3 from the 12-bit operand, the rounded twiddles and the result rounding.
+   * - ``slices8_rs``
+     - Syndromes of an RS(204,188) codeword with five byte errors and of a clean one, in two passes of eight (powers 0 to 7 of alpha through pattern 0, 8 to 15 through pattern 1) with the bytes in lanes 10 and 15, written to all eight banks and checked against a direct computation. ``GFMUL`` products on banks 0 to 3 and 4 to 7 in turn through all four write-path modes, checked against the log tables. The chain of back-to-back GF operations under holds, as in ``rs``.
+
+The generator's own checks were each seen to fail once on a bad input: conjugated twiddles put the spectrum 5058 away from the DFT, an encoder with ``G0`` and ``G1`` exchanged gives a traceback that misses the message, and a wrong product in the direct computation fails the syndromes. On an array that ties the results of the absent slices to zero, all four runs fail at an early word (``slices8_viterbi`` receives the decision word ``00001120`` where ``11201120`` is expected, and ``slices8_fft`` and ``slices8_rs`` receive zero words). On an array that repeats slot t - 8 and runs ``ACS`` in quarter steps, all four pass, in about 8 s with the compile (Icarus, one thread).
 
 Figures
 -------

@@ -28,8 +28,8 @@ def cmac(rmask=0, wmask=0, xp=0, sx=0, out=None, clr=0, sub=0, cinc=0, add=0):
     return _vector(CMAC, rmask, wmask, xp, sx, out, clr=clr, sub=sub, cinc=cinc, add=add)
 
 
-def acs(half, rmask=0, wmask=0, xp=0, sx=0, out=None, clr=0):
-    return _vector(ACS, rmask, wmask, xp, sx, out, clr=clr, sub=half)
+def acs(half, rmask=0, wmask=0, xp=0, sx=0, out=None, clr=0, quarter=0):
+    return _vector(ACS, rmask, wmask, xp, sx, out, clr=clr, sub=half, add=quarter)
 
 
 def gfmul(rmask=0, wmask=0, xp=0, sx=0, out=None):

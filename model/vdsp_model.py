@@ -96,7 +96,10 @@ class AddressGenerator:
 class Vdsp:
     """Operation-level model of Salida-VDSP: stream packets in, result words out in issue order."""
 
-    def __init__(self):
+    def __init__(self, slices=SLICES):
+        if not 8 <= slices <= 16:
+            raise ModelError(f"slice count {slices} outside 8 to 16")
+        self.slices = slices
         self.banks = [[None] * ROWS for _ in range(BANKS)]
         self.cstore = [None] * ROWS
         self.coef = [None] * ROWS
@@ -125,6 +128,7 @@ class Vdsp:
         self.gf_k = [None] * SLICES
         self.metrics = [None] * 64
         self.held = [None] * 16
+        self.held_late = [None] * 8     # states 48 to 55 between the last two quarters below 16 slices
         self.pending = []       # (edge, bank, row, value)
         self.running = False
         self.waiting = False
@@ -365,7 +369,8 @@ class Vdsp:
             data = self.read_data[bank]
             lanes += [None, None] if data is None else [data & 0xFFFF, data >> 16]
         pattern = self.registers[XPAT + 2 * xp] | self.registers[XPAT + 2 * xp + 1] << 32
-        operand = [lanes[pattern >> (4 * s) & 0xF] for s in range(SLICES)]
+        operand = [lanes[pattern >> (4 * s) & 0xF] for s in range(self.slices)]
+        operand += [operand[slot - 8] for slot in range(self.slices, SLICES)]
 
         coefficient = self.coef[self.cptr] if cls in (MAC, CMAC) else 0
         if cls in (MAC, CMAC) and coefficient is None:
@@ -408,6 +413,10 @@ class Vdsp:
                 raise ModelError(f"conflict at edge {edge} falls in the window of the STAT at slot {stat_slot}")
         self.conflict = True
 
+    def _source(self, slot, boundary):
+        """Below 16 slices a slot at or above the boundary repeats the result of the slot eight below it."""
+        return slot - 8 if slot >= boundary else slot
+
     def _rounded(self, accumulator):
         if accumulator is None:
             return None
@@ -426,17 +435,18 @@ class Vdsp:
         return [self._pair(operand[2 * k + 1], operand[2 * k]) for k in range(8)]
 
     def _mac(self, operand, coefficient, clr, sub, add):
-        for s in range(SLICES):
+        for s in range(self.slices):
             x = None if operand[s] is None else signed(operand[s] >> 4, 12)
             w = signed(coefficient >> 4, 12) if s % 2 == 0 else signed(coefficient >> 20, 12)
             base = self._rounding() if clr else self.acc[s]
             self.acc[s] = None if not known(x, base) else saturate(base + x * w, 32)
-        return [self._pair(self._rounded(self.acc[2 * k + 1]), self._rounded(self.acc[2 * k])) for k in range(8)]
+        acc = [self.acc[self._source(slot, self.slices)] for slot in range(SLICES)]
+        return [self._pair(self._rounded(acc[2 * k + 1]), self._rounded(acc[2 * k])) for k in range(8)]
 
     def _cmac(self, operand, coefficient, clr, sub, add):
         c = signed(coefficient >> 4, 12)
         d = signed(coefficient >> 20, 12)
-        for g in range(4):
+        for g in range(self.slices // 4):
             lane = operand[4 * g:4 * g + 4]
             a = None if lane[0] is None else signed(lane[0] >> 4, 12)
             b = None if lane[1] is None else signed(lane[1] >> 4, 12)
@@ -456,19 +466,23 @@ class Vdsp:
             base_q = self._rounding() if clr else self.acc[4 * g + 2]
             self.acc[4 * g] = saturate(base_i + y_i + product_i, 32) if known(base_i, y_i, product_i) else None
             self.acc[4 * g + 2] = saturate(base_q + y_q + product_q, 32) if known(base_q, y_q, product_q) else None
-        return [self._pair(self._rounded(self.acc[4 * (k % 4) + 2]), self._rounded(self.acc[4 * (k % 4)]))
-                for k in range(8)]
+        boundary = 4 * (self.slices // 4)
+        acc = [self.acc[self._source(slot, boundary)] for slot in range(SLICES)]
+        return [self._pair(self._rounded(acc[4 * (k % 4) + 2]), self._rounded(acc[4 * (k % 4)])) for k in range(8)]
 
     def _acs(self, operand, coefficient, clr, sub, add):
-        half = sub
+        half, quarter = sub, add
+        if self.slices == SLICES and quarter:
+            raise ModelError("ACS quarter bit set with 16 slices")
+        width = SLICES if self.slices == SLICES else 8
         g0 = self.registers[POLY] & 0x7F
         g1 = self.registers[POLY] >> 8 & 0x7F
         initial = [0] + [32] * 63
         source = initial if clr else self.metrics
         decisions = 0
         new = {}
-        for s in range(SLICES):
-            j = 16 * half + s
+        for s in range(width):
+            j = 16 * half + 8 * quarter + s
             if operand[s] is None:
                 raise ModelError("ACS soft symbols are not known")
             r0 = operand[s] & 7
@@ -488,22 +502,48 @@ class Vdsp:
                 choose = (second - first) % 256 >= 128
                 new[state] = second if choose else first
                 decisions |= int(choose) << bit
+        if half == 0 and clr:
+            for state in range(16, 64):
+                self.metrics[state] = 32
+        if width == SLICES:
+            self._store_half(new, half)
+        else:
+            self._store_quarter(new, half, quarter)
+            decisions |= decisions << 16
+        return [decisions] * 8
+
+    def _store_half(self, new, half):
         if half == 0:
-            if clr:
-                for state in range(16, 64):
-                    self.metrics[state] = 32
             for state in range(16):
                 self.metrics[state] = new[state]
             for s in range(16):
                 self.held[s] = new[32 + s]
+            return
+        for state in list(range(16, 32)) + list(range(48, 64)):
+            self.metrics[state] = new[state]
+        self._release(self.held, 32, "ACS half-step 1 without a half-step 0 before it")
+
+    def _store_quarter(self, new, half, quarter):
+        first = 16 * half + 8 * quarter
+        for state in range(first, first + 8):
+            self.metrics[state] = new[state]
+        if half == 0:
+            for s in range(8):
+                self.held[8 * quarter + s] = new[32 + first + s]
+        elif quarter == 0:
+            self._release(self.held, 32, "ACS quarter (1, 0) without quarters (0, 0) and (0, 1) before it")
+            for s in range(8):
+                self.held_late[s] = new[48 + s]
         else:
-            for state in list(range(16, 32)) + list(range(48, 64)):
+            for state in range(56, 64):
                 self.metrics[state] = new[state]
-            for s in range(16):
-                if self.held[s] is None:
-                    raise ModelError("ACS half-step 1 without a half-step 0 before it")
-                self.metrics[32 + s] = self.held[s]
-        return [decisions] * 8
+            self._release(self.held_late, 48, "ACS quarter (1, 1) without a quarter (1, 0) before it")
+
+    def _release(self, held, first, message):
+        if any(value is None for value in held):
+            raise ModelError(message)
+        for s, value in enumerate(held):
+            self.metrics[first + s] = value
 
     def _gfmul(self, operand, coefficient, clr, sub, add):
         words = []
@@ -516,15 +556,16 @@ class Vdsp:
         return words
 
     def _gfmac(self, operand, coefficient, clr, sub, add):
-        for s in range(SLICES):
+        for s in range(self.slices):
             if not known(self.gf_e[s], self.gf_k[s], operand[s]):
                 self.gf_e[s] = None
             else:
                 self.gf_e[s] = gf_multiply(self.gf_e[s], self.gf_k[s]) ^ (operand[s] & 0xFF)
-        return [self._pair(self.gf_e[2 * k + 1], self.gf_e[2 * k]) for k in range(8)]
+        e = [self.gf_e[self._source(slot, self.slices)] for slot in range(SLICES)]
+        return [self._pair(e[2 * k + 1], e[2 * k]) for k in range(8)]
 
     def _gfld(self, operand, coefficient, clr, sub, add):
-        for s in range(SLICES):
+        for s in range(self.slices):
             self.gf_k[s] = None if operand[s] is None else operand[s] >> 8
             self.gf_e[s] = None if operand[s] is None else operand[s] & 0xFF
         return self._move(operand, coefficient, clr, sub, add)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import cmath
 import math
 import random
 import sys
@@ -9,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from vdsp_model import (Vdsp, ModelError, MASK32, SHIFT, CSTEP, RAGU, SPTR, LOOP0, XPAT,  # noqa: E402
-                        STATUS_AVAILABLE_MASK, gf_multiply, parity)
+                        STATUS_AVAILABLE_MASK, gf_multiply, parity, signed)
 from vdsp_asm import (move, mac, cmac, acs, gfmul, gfmac, gfld, nop, jump, seta, wait, grant, halt,  # noqa: E402
                       stat, samples, code, coef, regs, start, agu, pattern, Program, READ, WRITE, COEFFICIENT)
 
@@ -34,12 +35,12 @@ EXPECT_DEPTH = 65536
 
 
 class Case:
-    def __init__(self, name, seed, timeout_us):
+    def __init__(self, name, seed, timeout_us, slices=16):
         self.name = name
         self.rng = random.Random(seed)
         self.script = []
         self.sections = []
-        self.model = Vdsp()
+        self.model = Vdsp(slices)
         self.mark = 0
         self.programs = {}
         self.op(TIMEOUT, timeout_us)
@@ -1252,8 +1253,318 @@ def case_symbols4k(symbols=2):
     return case
 
 
+# EIGHT SLICES
+# These runs are built with the design at SLICES = 8 (make slices8), where slots 8 to 15 repeat slots 0 to 7.
+# Pattern 0 (its reset value) gives slices 0 to 7 the lanes of banks 0 to 3, and pattern 1 those of banks 4 to 7.
+
+HIGH_LANES = list(range(8, 16)) + list(range(15, 7, -1))
+QUARTERS = [(0, 0), (0, 1), (1, 0), (1, 1)]
+
+
+def readback_halves(program, rows, label):
+    """Eight MOVE operations a row on eight slices, banks 0 to 3 through pattern 0 and banks 4 to 7 through pattern 1."""
+    program.loop(0, rows, label)
+    program.emit(move(rmask=0xFF, out=0), move(out=1), move(out=2), move(out=3))
+    program.emit(move(xp=1, out=4), move(xp=1, out=5), move(xp=1, out=6))
+    program.label(label)
+    program.emit(move(xp=1, out=7))
+
+
+def quarter_traceback(decisions, steps):
+    """Survivor path from state 0, with four decision words a step in quarter order."""
+    state = 0
+    bits = []
+    for step in reversed(range(steps)):
+        j = state & 31
+        top = state >> 5
+        word = decisions[4 * step + j // 8]
+        if word >> 16 != word & 0xFFFF:
+            raise ModelError("decision word halves differ on eight slices")
+        bits.append(top)
+        state = j << 1 | (word >> (2 * (j % 8) + top) & 1)
+    return bits[::-1]
+
+
+def symbol_rows(case, steps, lanes, soft):
+    """Soft symbols of four steps a row, step k of a row in lane lanes[k]."""
+    rng = case.rng
+    rows = case.rows(steps // 4)
+    for step, (r0, r1) in enumerate(soft):
+        lane = lanes[step % 4]
+        value = r0 | rng.randrange(32) << 3 | r1 << 8 | rng.randrange(32) << 11
+        bank, high = divmod(lane, 2)
+        word = rows[step // 4][bank]
+        rows[step // 4][bank] = (word & 0x0000FFFF) | value << 16 if high else (word & 0xFFFF0000) | value
+    return rows
+
+
+def quarter_program(program, base_row, steps, clear_all, label):
+    """A trellis step is four ACS quarters, all reading the step's lane, and every decision word is sent."""
+    program.emit(seta(READ, base_row))
+    for loop_pass in range(2):
+        if loop_pass == 1:
+            program.loop(0, steps // 4 - 1, label)
+        for step in range(4):
+            for index, (half, quarter) in enumerate(QUARTERS):
+                first = loop_pass == 0 and step == 0 and (index == 0 or clear_all)
+                if loop_pass == 1 and step == 3 and index == 3:
+                    program.label(label)
+                program.emit(acs(half, quarter=quarter, rmask=0xF0 if step == 0 and index == 0 else 0, xp=step,
+                                 out=(2 * index + step) % 8, clr=int(first)))
+
+
+def decode_slices8(case, decodes, lanes, decision_row=0):
+    """Load, decode and trace back; decodes holds (steps, base row, clear all quarters, message, soft symbols).
+    With decision_row set, one more step writes its four decision words to every bank of four rows from there."""
+    for steps, base_row, _, _, soft in decodes:
+        case.load_rows(base_row, symbol_rows(case, steps, lanes, soft))
+    case.send(regs(XPAT, sum((pattern([lane] * 16) for lane in lanes), [])))
+    program = Program(16)
+    for index, (steps, base_row, clear_all, _, _) in enumerate(decodes):
+        quarter_program(program, base_row, steps, clear_all, f"trellis{index}")
+    if decision_row:
+        program.emit(seta(WRITE, decision_row))
+        program.emit(*[acs(half, quarter=quarter, wmask=0xFF, xp=3) for half, quarter in QUARTERS], *[nop()] * 8)
+        program.emit(seta(READ, decision_row))
+        readback_halves(program, 4, "decisions")
+    program.emit(halt())
+    case.send(case.install(program))
+
+    case.begin()
+    case.op(DMREADY, 85)
+    case.send([start(16)])
+    case.end()
+    case.op(DMREADY, 100)
+
+    decisions = [value for value, _ in case.model.out[case.mark:]]
+    offset = 0
+    for steps, _, _, message, soft in decodes:
+        if quarter_traceback(decisions[offset:offset + 4 * steps], steps) != message:
+            raise ModelError(f"{case.name}: the traceback does not recover the message")
+        offset += 4 * steps
+        metric = sum((7 - r0 if c0 else r0) + (7 - r1 if c1 else r1)
+                     for (c0, c1), (r0, r1) in zip(convolutional_encode(message), soft))
+        print(f"{case.name} {steps} steps decoded, survivor metric {metric} before modulo 256")
+
+
+def case_slices8_viterbi():
+    case = Case("slices8_viterbi", 31, timeout_us=300, slices=8)
+    rng = case.rng
+    case.boot()
+    decodes = []
+    for steps, base_row, clear_all, errors in ((200, 0, True, 7), (100, 64, False, 3)):
+        message = [rng.getrandbits(1) for _ in range(steps - 6)] + [0] * 6
+        positions = {(10 + k * (steps - 20) // errors, rng.getrandbits(1)) for k in range(errors)}
+        decodes.append((steps, base_row, clear_all, message, soft_symbols(convolutional_encode(message), positions, rng)))
+    decode_slices8(case, decodes, [8, 11, 13, 14], decision_row=200)
+    out = [value for value, _ in case.model.out[case.mark:]]
+    if any(len(set(out[-32 + 8 * row:][:8])) != 1 for row in range(4)):
+        raise ModelError(f"{case.name}: a decision word differs between banks")
+    return case
+
+
+def case_slices8_noiseless():
+    case = Case("slices8_noiseless", 32, timeout_us=200, slices=8)
+    rng = case.rng
+    case.boot()
+    message = [rng.getrandbits(1) for _ in range(114)] + [0] * 6
+    soft = [[7 * c0, 7 * c1] for c0, c1 in convolutional_encode(message)]
+    decode_slices8(case, [(120, 0, False, message, soft)], [9, 10, 12, 15])
+    return case
+
+
+def bit_reverse(value, bits):
+    return int(format(value, f"0{bits}b")[::-1], 2) if bits else 0
+
+
+def case_slices8_fft():
+    """Two 32-point transforms side by side in constant geometry, checked against a direct DFT."""
+    case = Case("slices8_fft", 33, timeout_us=200, slices=8)
+    rng = case.rng
+    case.boot()
+    points, stages = 32, 5
+    rows = points // 4
+
+    # A row holds two pairs, x and y of transforms A and B on banks 0 to 3 and 4 to 7. Pair p holds
+    # y = z[p] and x = z[p + 16], and a stage writes z[2p] = (y + wx) / 2 and z[2p + 1] = (y - wx) / 2.
+    signals = [[complex(rng.randint(-16000, 16000), rng.randint(-16000, 16000)) for _ in range(points)]
+               for _ in range(2)]
+
+    def pack(values):
+        area = [[0] * 8 for _ in range(rows)]
+        for pair in range(points // 2):
+            row, half = divmod(pair, 2)
+            for transform in range(2):
+                y, x = values[transform][pair], values[transform][pair + points // 2]
+                area[row][4 * half + 2 * transform] = complex_word(int(x.real), int(x.imag))
+                area[row][4 * half + 2 * transform + 1] = complex_word(int(y.real), int(y.imag))
+        return area
+
+    case.load_rows(0, pack(signals))
+    case.send(regs(XPAT + 2, pattern(HIGH_LANES)) + regs(SHIFT, [8]) + regs(RAGU, [agu(1), agu(0)]))
+
+    table = []
+    program = Program(16)
+    program.emit(seta(COEFFICIENT, 0))
+    for stage in range(stages):
+        program.emit(seta(READ, rows * stage), nop(), nop())
+        for row in range(rows):
+            for half in range(2):
+                pair = 2 * row + half
+                exponent = bit_reverse(pair % (1 << stage), stage) << (stages - 1 - stage)
+                c = round(2047 * math.cos(2 * math.pi * exponent / points))
+                d = round(-2047 * math.sin(2 * math.pi * exponent / points))
+                role = 0x0A if pair < rows else 0x05
+                program.emit(seta(WRITE, rows * (stage + 1) + pair % rows))
+                for sign in (1, -1):
+                    # sub has no group to act on below twelve slices
+                    program.emit(cmac(rmask=0xFF if half == 0 and sign == 1 else 0, wmask=role << (2 - 2 * sign),
+                                      xp=half, sx=1, out=len(table) % 8, clr=1, sub=row % 2, cinc=1, add=1))
+                    table.append(coefficient(sign * c, sign * d, rng))
+    program.emit(*[nop()] * 8, seta(READ, rows * stages))
+    readback_halves(program, rows, "spectrum")
+    program.emit(halt())
+    case.send(coef(0, table) + case.install(program))
+
+    case.begin()
+    case.op(DMREADY, 80)
+    case.send([start(16)])
+    case.end()
+    case.op(DMREADY, 100)
+
+    out = [value for value, _ in case.model.out[case.mark:]]
+    final = out[-8 * rows:]
+    largest = 0.0
+    for transform in range(2):
+        z = [0j] * points
+        for pair in range(points // 2):
+            row, half = divmod(pair, 2)
+            for position, bank in ((pair + points // 2, 4 * half + 2 * transform), (pair, 4 * half + 2 * transform + 1)):
+                word = final[8 * row + bank]
+                z[position] = complex(signed(word, 16), signed(word >> 16, 16))
+        for k in range(points):
+            exact = sum(value * cmath.exp(-2j * math.pi * k * n / points)
+                        for n, value in enumerate(signals[transform])) / points
+            largest = max(largest, abs(z[bit_reverse(k, stages)] - exact))
+    # A stage keeps the error of its inputs and adds half of the 12-bit cut of x (below 16 * sqrt(2)) and of the
+    # twiddle's error times |x| (below 1.71 / 2048 of 16000 * sqrt(2)), and the result rounding (sqrt(0.5)).
+    bound = stages * ((16 * math.sqrt(2) + 1.71 / 2048 * 16000 * math.sqrt(2)) / 2 + math.sqrt(0.5))
+    if largest > bound:
+        raise ModelError(f"{case.name}: spectrum differs from the DFT by {largest:.1f}, more than {bound:.1f}")
+    print(f"{case.name:16s} largest difference from the DFT {largest:.1f} (bound {bound:.1f})")
+    return case
+
+
+def case_slices8_rs():
+    case = Case("slices8_rs", 34, timeout_us=300, slices=8)
+    rng = case.rng
+    case.boot()
+
+    # syndromes: alpha^0..7 through pattern 0, alpha^8..15 through pattern 1, the bytes in lanes 10 and 15
+    clean = rs_encode([rng.getrandbits(8) for _ in range(188)])
+    received = list(clean)
+    for position in rng.sample(range(204), 5):
+        received[position] ^= rng.randrange(1, 256)
+    words = [received, clean]
+    byte_lanes = (10, 15)
+    for index, word in enumerate(words):
+        rows = [[((GF_EXP[2 * b + 1] << 8 | word[0]) << 16) | (GF_EXP[2 * b] << 8 | word[0]) for b in range(8)]]
+        rest = word[1:]
+        for first in range(0, len(rest), 2):
+            lanes = [rng.getrandbits(16) for _ in range(16)]
+            for lane, byte in zip(byte_lanes, rest[first:first + 2]):
+                lanes[lane] = rng.getrandbits(8) << 8 | byte
+            rows.append([lanes[2 * b + 1] << 16 | lanes[2 * b] for b in range(8)])
+        case.load_rows(120 * index, rows)
+
+    edge = [0, 1, 2, 0x80, 0xFF, 0x1D, 0x8E]
+    products = case.rows(16, lambda row, bank: (rng.choice(edge + [rng.getrandbits(8)]) << 24
+                                                | rng.choice(edge + [rng.getrandbits(8)]) << 16
+                                                | rng.choice(edge + [rng.getrandbits(8)]) << 8
+                                                | rng.choice(edge + [rng.getrandbits(8)])))
+    targets = case.rows(16)
+    case.load_rows(240, products)
+    case.load_rows(272, targets)
+    case.send(regs(XPAT + 2, pattern(HIGH_LANES) + pattern([byte_lanes[0]] * 16) + pattern([byte_lanes[1]] * 16)))
+
+    program = Program(16)
+    for index in range(2):
+        for high in range(2):
+            label = f"horner{index}{high}"
+            program.emit(seta(READ, 120 * index), seta(WRITE, 110 + 120 * index + high), gfld(rmask=0xFF, xp=high, out=0))
+            program.loop(0, 101, label)
+            program.emit(gfmac(rmask=0xA0, xp=2, out=1))
+            program.label(label)
+            program.emit(gfmac(xp=3, out=6))
+            program.emit(gfmac(rmask=0xA0, xp=2, wmask=0xFF, out=7), *[nop()] * 7)
+        program.emit(seta(READ, 110 + 120 * index))
+        readback_halves(program, 2, f"syndromes{index}")
+
+    # products through every write-path mode, banks 0 to 3 and 4 to 7 in turn
+    program.emit(seta(READ, 240), seta(WRITE, 272))
+    program.loop(0, 2, "products")
+    for k in range(8):
+        half = 0x0F if k % 2 == 0 else 0xF0
+        if k == 7:
+            program.label("products")
+        program.emit(gfmul(rmask=half, wmask=half, xp=k % 2, sx=k % 4, out=k))
+    program.emit(*[nop()] * 8, seta(READ, 272))
+    readback_halves(program, 16, "written")
+
+    # back-to-back GF operations under result holds, every bank written
+    program.emit(seta(READ, 240), seta(WRITE, 320), move(rmask=0xFF))
+    program.loop(0, 8, "held")
+    chain = [gfld(wmask=0xFF, out=0), gfmac(wmask=0xFF, xp=1, out=5), gfmac(wmask=0xFF, out=2),
+             gfld(wmask=0xFF, xp=1, out=7), gfmac(rmask=0xFF, wmask=0xFF, out=4), gfmul(xp=1, out=3),
+             gfmac(wmask=0xFF, xp=1, out=6), gfld(wmask=0xFF, out=1)]
+    program.emit(*chain[:-1])
+    program.label("held")
+    program.emit(chain[-1])
+    program.emit(*[nop()] * 8, seta(READ, 320))
+    readback_halves(program, 56, "chained")
+    program.emit(halt())
+    case.send(case.install(program))
+
+    case.begin()
+    case.op(DMREADY, 50)
+    case.send([start(16)])
+    case.end()
+    case.op(DMREADY, 100)
+
+    out = [value for value, _ in case.model.out[case.mark:]]
+    position = 0
+    for index, word in enumerate(words):
+        position += 2 * 204
+        dump = out[position:position + 16]
+        position += 16
+        found = []
+        for high in range(2):
+            row = dump[8 * high:8 * high + 8]
+            if row[4:] != row[:4]:
+                raise ModelError(f"{case.name}: banks 4 to 7 do not repeat banks 0 to 3")
+            found += [row[k // 2] >> (16 * (k % 2)) & 0xFF for k in range(8)]
+        if found != rs_syndromes(word):
+            raise ModelError(f"{case.name}: model syndromes disagree with the direct computation")
+        print(f"{case.name:16s} codeword {index}: {sum(1 for s in found if s)} of 16 syndromes non-zero")
+
+    # products from the log tables: operation n reads and writes row n, half n mod 2, and its result word W[k]
+    # comes from bank k mod 4 of the half that its pattern picks
+    written = [list(row) for row in targets]
+    for op in range(16):
+        source = products[op][4 * (op % 2):4 * (op % 2) + 4]
+        result = [gf_log_multiply(source[k % 4] >> 16 & 0xFF, source[k % 4] >> 24) << 16
+                  | gf_log_multiply(source[k % 4] & 0xFF, source[k % 4] >> 8 & 0xFF) for k in range(8)]
+        for bank in range(4 * (op % 2), 4 * (op % 2) + 4):
+            b2, b1, b0 = bank >> 2 & 1, bank >> 1 & 1, bank & 1
+            written[op][bank] = result[[bank, b0 << 2 | b2 << 1 | b1, b1 << 2 | b0 << 1 | b2, bank ^ 1][op % 4]]
+    if out[position + 16:position + 16 + 128] != [word for row in written for word in row]:
+        raise ModelError(f"{case.name}: GFMUL products disagree with the log tables")
+    return case
+
+
 BUILDERS = [case_cmac, case_fft, case_viterbi, case_rs, case_workload, case_idle, case_resets, case_stream,
-            case_halt, case_config, case_conflict, case_symbols4k]
+            case_halt, case_config, case_conflict, case_symbols4k, case_slices8_viterbi, case_slices8_noiseless,
+            case_slices8_fft, case_slices8_rs]
 
 
 def main():
