@@ -360,7 +360,7 @@ The formulas above name sixteen slots t = 0 to 15, and at ``SLICES`` = 16 every 
 
 Slice s receives ``L[s]`` from its pattern field as before, and the fields of slices S to 15 have no effect. A kernel reaches lanes 8 to 15 with slices 0 to 7 through a pattern that sends those lanes there (``XPATkL`` = 0xFEDC_BA98, for example).
 
-Every class has a bound B. The result of a slot t at or above B is the result of slot t - 8, so ``W[k]`` with k at or above B/2 repeats ``W[k-4]``, and where a formula reads ``L[t]``, ``acc[t]``, ``e[t]`` or ``k[t]`` of a slot t >= S it reads those of slot t - 8. The work per operation follows from the bound.
+Every class has a bound B. The result of a slot t at or above B is the result of slot t - 8, and where a formula reads ``L[t]``, ``acc[t]``, ``e[t]`` or ``k[t]`` of a slot t >= S it reads those of slot t - 8. The ``W[k]`` formulas above then apply unchanged. For ``CMAC`` a missing complex group g therefore gives the results of group g - 2. The work per operation follows from the bound.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,7 @@ Every class has a bound B. The result of a slot t at or above B is the result of
      - 8
      - 8 butterflies
 
-At S = 8 every class gives ``W[4..7] = W[0..3]``, so in straight mode bank 7 receives ``W[3]``. A kernel that writes eight different words to a row at S = 8 uses two operations: one with lanes 0 to 7 in slices 0 to 7 and ``wmask`` 0x0F, and one with lanes 8 to 15 in slices 0 to 7 and ``wmask`` 0xF0.
+At S = 8 every class gives ``W[4..7] = W[0..3]``, and ``CMAC`` also gives ``W[2] = W[0]`` and ``W[3] = W[1]``. In straight mode bank 7 therefore receives ``W[3]``. A kernel that writes eight different words to a row at S = 8 uses two operations: one with lanes 0 to 7 in slices 0 to 7 and ``wmask`` 0x0F, and one with lanes 8 to 15 in slices 0 to 7 and ``wmask`` 0xF0.
 
 ``CMAC``
   Complex MAC g exists only when its slots 4g to 4g+3 are all slices (4g + 3 < S). A slice at or above 4 * floor(S/4) leaves its accumulator unchanged on ``CMAC``. Only groups 2 and 3 negate their product with ``sub``, so below twelve slices ``sub`` has no effect and a kernel forms y - wx with a negated twiddle in the coefficient memory.
@@ -392,7 +392,7 @@ At S = 8 every class gives ``W[4..7] = W[0..3]``, so in straight mode bank 7 rec
 ``ACS``
   Bit 0 is the quarter q, and a step of the 64-state trellis takes four operations, (h, q) = (0, 0), (0, 1), (1, 0) and (1, 1) in this order, with h = ``sub``. Slice s < 8 runs butterfly ``j = 16h + 8q + s`` by the rules above, and slices 8 and up do no ACS work. Bit 2s of D is the decision of state j and bit 2s+1 that of state j + 32, bits 16 to 31 repeat bits 0 to 15, and ``W[k] = D`` for every k.
 
-  The new metrics of a quarter are stored or held as the table shows. Metrics are held because a later quarter of the same step still reads the old ones. With ``clr`` set, the operation reads the initial metrics in place of the store, and with h = 0 the store's states 16 to 63 are also set to 32. A program sets ``clr`` on the (0, 0) quarter of its first step.
+  The new metrics of a quarter are stored or held as the table shows. Metrics are held because a later quarter of the same step still reads the old ones. With ``clr`` set, the operation reads the initial metrics in place of the store, and with h = 0 the store's states 16 to 63 are also set to 32. A program sets ``clr`` on the (0, 0) quarter of its first step, and may set it on the other quarters of that step with the same result.
 
   .. list-table::
      :header-rows: 1
