@@ -235,7 +235,7 @@ On this revision ``signoff run signoff/salida_vdsp.toml --only lock,design,bench
    * - Survivor
      - Reason
    * - ``vdsp_sync.sv``: ``sync_stage1`` of ``u_stream_in.u_fifo.u_write_gray_sync`` never reset
-     - The first stage differs from the original only if the write pointer is not zero while the read side of the FIFO leaves reset. A core reset clears the write side within three ``fe_clk`` edges (82 ns), and the read side stays in reset for at least the 110 ns minimum, so the stage has sampled a zero pointer at several ``core_clk`` edges before the release. ``fe_rst_n`` clears the write pointer at once, and after its release the read side leaves reset within two ``core_clk`` edges (26.7 ns), ahead of the write side (at least 27.3 ns) and of its first write three ``fe_clk`` edges later. Both resets together act as the later of the two. Only a core reset shorter than the minimum could show the mutant.
+     - The first stage differs from the original only if the write pointer is not zero while the read side of the FIFO leaves reset. A core reset clears the write side within three ``fe_clk`` edges (82 ns), and the read side stays in reset for at least the 110 ns minimum, so the stage has sampled a zero pointer at several ``core_clk`` edges before the release. ``fe_rst_n`` alone does not reset the pointer synchronizers, so it cannot show the mutant. Both resets together act as a core reset. Only a core reset shorter than the minimum could show the mutant.
    * - ``vdsp_seq.sv``: ``config_kind == 2'd2`` stuck at 1 in ``regs_word``
      - ``regs_word`` is only used in ``CFG_REG`` and ``CFG_LOOP``. The sequencer is in those states only in the cycle after it decided a ``REGS`` word, and that word is still presented then, because it is taken in that cycle and ``config_kind`` is loaded only together with the next presented word. So ``config_kind`` is 2 whenever ``regs_word`` matters. Only an open clock gate in scan shift could load ``config_kind`` ahead of its word.
    * - ``vdsp_seq.sv``: ``!new_branch`` stuck at 1 in ``loop_leave``
