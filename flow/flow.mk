@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-repair eco-fix final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-repair eco-fix eco-close final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -76,7 +76,8 @@ ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/eco_clock $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flo
 ECO_DIODES_INPUTS = $(FLOW_STAMPS)/eco_route $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_diodes.tcl
 ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/eco_diodes $(ECO_REPAIR_COMMON)
 ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco_repair $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_fix.tcl)
-FINAL_INPUTS = $(FLOW_STAMPS)/eco_fix $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
+ECO_CLOSE_INPUTS = $(FLOW_STAMPS)/eco_fix $(ECO_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_close.tcl)
+FINAL_INPUTS = $(FLOW_STAMPS)/eco_close $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
@@ -84,8 +85,8 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
-# The router's database is kept as 5_2_detail.odb; the ECO stage reads it and writes the
-# 5_2_route.odb that fill and the final stage take.
+# The router's database is kept as 5_2_detail.odb; the ECO stages read it, and the ECO fix
+# stage writes the 5_2_route.odb that the close stage takes.
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_detail.odb,$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb)
 
@@ -137,19 +138,24 @@ eco-repair: eco-diodes
 
 # The post-route fixes on the ECO's routed database (eco_fix.tcl, round fix), the clock trim on
 # their routed result, extracted (the same script, round trim), and the clock repair rounds on the
-# clock nets that both route again write the 5_2_route.odb that fill takes.
+# clock nets that both route again write the 5_2_route.odb that the close stage takes.
 eco-fix: eco-repair
-	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_2_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl,fix) && \
 	    $(call eco_round,5_2_fixed.odb,5_2_trim,5_2_trimmed.odb,eco_fix.tcl,trim) && \
-	    $(call eco_clock_repair,5_2_trim,5_2_trimmed.odb,5_2_route.odb) && \
-	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	    $(call eco_clock_repair,5_2_trim,5_2_trimmed.odb,5_2_route.odb))
+
+# The last setup sizing on the ECO fix stage's routed result, extracted (eco_close.tcl), then fill.
+eco-close: eco-fix
+	$(call flow_stage,eco_close,$(ECO_CLOSE_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb && \
+	    $(call eco_round,5_2_route.odb,5_2_close,5_3_fillcell.odb,eco_close.tcl) && \
+	    $(ORFS) do-5_route do-5_route.sdc)
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
 # maximum and minimum RC, and its cut resistances): the project's clock checks read these, since
 # the final report's SPEF (the platform's rcx_patterns.rules, no cut resistance) put run P6's latest
 # clock pin 0.23 ns earlier than the ECO's own extraction did.
-final: eco-fix
+final: eco-close
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final_slow.spef,rm -f $(FLOW_RESULTS)/6_final_slow.spef && \
 	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_final_extract ECO_INPUT=6_final.odb ECO_STEM=6_final)
