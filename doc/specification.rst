@@ -256,7 +256,7 @@ The farthest sinks are the read-data registers at the ``dout0[31]`` end of ``u_c
 - Adding 0.15 ns at the port and 2 x 0.5 ns of gates gives 3.21 ns, or 3.37 ns with the 5% late derate.
 - This leaves 0.13 ns against the 3.5 ns insertion limit. The ``u_coef`` clock pin itself is 3.36 mm away, 3.07 ns with the derate.
 
-The skew limit of 0.7 ns puts all ``core_clk`` sinks, macro clock pins included, between 2.67 and 3.37 ns. Sinks near the entry reach about 1.4 ns unbalanced, and the tree must add about 1.3 ns to them. Non-leaf clock nets route on met3 and met4 only.
+The skew limit of 0.7 ns puts all ``core_clk`` sinks, macro clock pins included, between 2.67 and 3.37 ns. Sinks near the entry reach about 1.4 ns unbalanced, and the tree must add about 1.3 ns to them. Non-leaf clock nets route on met3 and met4 only. Their wire below met3 is taken as pin access only where it lies within ``CLOCK_PIN_ACCESS_UM`` (flow/config.mk) of one of the net's own pin shapes. That reach holds the via stack at an access point and one met2 stub to the next met3 track, and it is derived beside the setting. Every other segment below met3 is a miss.
 
 A read-data register's clock must arrive no later than its macro's ``clk0`` at every corner. The macro changes ``dout0`` just after its rising ``clk0`` edge, and its timing model has no arc for that change. The hold check cannot see a late register clock. Each ``clk0`` is therefore taken off the tree before it is built and fed afterwards through one ``clkbuf_4`` from the branch of the read register nearest the pin, so that it arrives one buffer after its strip's registers. A register clock much earlier than ``clk0`` shortens RD, which setup analysis does see.
 

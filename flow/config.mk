@@ -80,6 +80,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Wire of a non-leaf clock net below met3 counts as pin access only within this distance of one
+# of the net's own pin shapes (scripts/check_floorplan.py, flow/clock_route.tcl). These nets
+# reach li1 pins of clock buffers, delay cells and gates (dlclkp CLK also on met1), entered by an
+# mcon, via and via2 stack at an access point, and the SRAM's clk0 on met3, which needs none.
+# Where via2 cannot land on a met3 track there, a met2 stub runs to one of the two tracks beside
+# the point, at most one pitch (0.68 um), and via2's met2 pad (0.20 um cut, 0.085 um end
+# enclosure) reaches 0.185 um past its end: 0.865 um. A met1 stub to the next met2 track reaches
+# less (0.46 um pitch and a 0.16 um pad).
+export CLOCK_PIN_ACCESS_UM = 0.865
 # The repair after global routing took 20 minutes at this size and left setup at -1.05 ns
 # from -1.48 ns after the tree; it is skipped, and the remaining setup misses are listed.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -507,16 +507,23 @@ def check_layers(block, report, settings, dbu):
                 "signals met1-met4 (settings and pins), met5 carries only the grid, supply pins on met5 west and east")
 
 
-# Cell pins lie on li1 and met1, so every clock net climbs from its pins to met3. A wire below
-# met3 within one global-routing cell (6.9 um) of one of the net's own pins is that climb; any
-# other wire below met3 on a non-leaf clock net breaks the rule.
-PIN_ACCESS_UM = 6.9
+def pin_shapes(net):
+    """Every pin shape of a net as placed: each cell pin's rectangles and each port's boxes."""
+    shapes = [rect for iterm in net.getITerms() for layer, rect in iterm.getGeometries()]
+    shapes += [odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+               for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    return shapes
 
 
-def check_clock_layers(block, report, dbu):
-    """No wire of a clock net that drives a clock buffer or gate lies below met3 beyond its pins' climb."""
-    nonleaf, low, low_length, access, example = 0, 0, 0, 0, ""
-    reach = int(PIN_ACCESS_UM * dbu)
+def check_clock_layers(block, report, settings, dbu):
+    """No wire of a clock net that drives a clock buffer or gate lies below met3 beyond its pins' access."""
+    try:
+        access_um = float(settings["CLOCK_PIN_ACCESS_UM"])
+    except (KeyError, ValueError):
+        report.item("clock_layers", False, f"CLOCK_PIN_ACCESS_UM is {settings.get('CLOCK_PIN_ACCESS_UM')}, not a length")
+        return
+    reach = round(access_um * dbu)
+    nonleaf, low, low_length, access, access_length, example = 0, 0, 0, 0, 0, ""
     for net in block.getNets():
         if net.getSigType() != "CLOCK":
             continue
@@ -529,21 +536,23 @@ def check_clock_layers(block, report, dbu):
             low += 1
             example = example or f"{net.getName()} has no wires"
             continue
-        windows = [(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
-                   for box in [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]]
+        windows = [(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach) for box in pin_shapes(net)]
         for layer, is_via, rect in wire_shapes(wire):
             if is_via or layer not in ("li1", "met1", "met2"):
                 continue
+            length = max(rect.dx(), rect.dy())
             if any(x0 <= rect.xMin() and y0 <= rect.yMin() and rect.xMax() <= x1 and rect.yMax() <= y1
                    for x0, y0, x1, y1 in windows):
                 access += 1
+                access_length += length
                 continue
             low += 1
-            low_length += max(rect.dx(), rect.dy())
-            example = example or f"{net.getName()} on {layer} at ({rect.xMin() / dbu:.1f}, {rect.yMin() / dbu:.1f})"
+            low_length += length
+            example = example or f"{net.getName()} on {layer} at ({rect.xMin() / dbu:.1f}, {rect.yMin() / dbu:.1f}), {length / dbu:.2f} um"
     report.item("clock_layers", nonleaf > 0 and low == 0,
                 f"{low} segments ({low_length / dbu:.1f} um) below met3 on {nonleaf} non-leaf clock nets, "
-                f"beside {access} within {PIN_ACCESS_UM} um of their pins" + (f", first: {example}" if example else ""))
+                f"beside {access} ({access_length / dbu:.1f} um) within {access_um} um of their pin shapes" +
+                (f", first: {example}" if example else ""))
 
 
 def main():
@@ -579,7 +588,7 @@ def main():
     check_scan(block, report)
     check_layers(block, report, settings, dbu)
     if args.routed:
-        check_clock_layers(block, report, dbu)
+        check_clock_layers(block, report, settings, dbu)
     print(f"check_floorplan: {report.misses} items failed")
     sys.exit(1 if report.misses else 0)
 
