@@ -108,3 +108,10 @@ build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/6_final.odb openr
 command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/6_final.odb --config flow/config.mk --routed"
 says = "FAIL clock_layers"
 needs = ["build/flow/results/sky130hd/salida_vdsp/base/6_final.odb"]
+
+[[fault]]
+name = "clock_stub_beside_pin"
+build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/6_final.odb openroad -python -no_init -exit tests/faults/clock_stub_low.py"
+command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida_vdsp/base/6_final.odb --config flow/config.mk --routed"
+says = "FAIL clock_layers"
+needs = ["build/flow/results/sky130hd/salida_vdsp/base/6_final.odb"]
