@@ -81,9 +81,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Wire of a non-leaf clock net below met3 counts as pin access only within this distance of one
-# of the net's own pin shapes (scripts/check_floorplan.py, flow/clock_route.tcl). These nets
-# reach li1 pins of clock buffers, delay cells and gates (dlclkp CLK also on met1), entered by an
-# mcon, via and via2 stack at an access point, and the SRAM's clk0 on met3, which needs none.
+# of the net's own pin shapes (scripts/check_floorplan.py). These nets reach li1 pins of clock
+# buffers, delay cells and gates (dlclkp CLK also on met1), entered by an mcon, via and via2
+# stack at an access point, and the SRAM's clk0 on met3, which needs none. The clock rounds of
+# the ECO stages still count with their own 6.9 um reach (clock_route_reach_um).
 # Where via2 cannot land on a met3 track there, a met2 stub runs to one of the two tracks beside
 # the point, at most one pitch (0.68 um), and via2's met2 pad (0.20 um cut, 0.085 um end
 # enclosure) reaches 0.185 um past its end: 0.865 um. A met1 stub to the next met2 track reaches
