@@ -2,13 +2,16 @@ source [file join [file dirname [info script]] eco_session.tcl]
 source [file join [file dirname [info script]] eco_route_procs.tcl]
 
 # SETUP CLOSURE
-# A last sizing pass on the ECO fix stage's routed result, read on its own extraction, before
+# A last setup repair on the ECO fix stage's routed result, read on its own extraction, before
 # fill. The fix stage sizes for setup before its hold cells, pads and repeaters are routed, and
 # holds its slew repeaters; in run P18 its result missed setup at ss on scan_out[2] (-0.17 ns, a
 # skid register of u_bank0 driving a slew repeater chain to the east edge) and on the enable of
-# a loop counter's clock gate (-0.04 ns, from the control store's dout0). Only cells are sized
-# here, with the hold cells and clock pads held, and only the nets that the sizing touches are
-# routed again; the final stage extracts the result.
+# a loop counter's clock gate (-0.04 ns, from the control store's dout0). Sizing alone left the
+# gate at -0.047 ns, behind two buf_2 timing buffers that drive one pin each, so the repair may
+# also take out the timing buffers of earlier repairs (place, rebuffer, wire and split cells).
+# Every other buffer and delay cell (hold cells, repeaters, pads, antenna and port buffers) and
+# every cell on a non-leaf clock net is held. Only the nets that the repair touches are routed
+# again; the final stage extracts the result.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
 }
@@ -18,10 +21,20 @@ report_worst_slack -min
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
+set clock_cells [dict create]
+foreach net [clock_guides_nonleaf_nets $block] {
+    foreach iterm [$net getITerms] { dict set clock_cells [[$iterm getInst] getName] 1 }
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[regexp {(clock_skew_pad|hold_delay)_} [$inst getName]]} {
-        lappend held [get_cells [$inst getName]]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $clock_cells $name]} {
+        lappend held [get_cells $name]
+    } elseif {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf4s|dlymetal)} [$master getName]] && ![regexp {^(place|rebuffer|wire|split)[0-9]+$} [file tail $name]]} {
+        lappend held [get_cells $name]
     }
 }
 
@@ -29,7 +42,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 lassign [eco_snapshot $block] cell_before net_before
 if {[llength $held] > 0} { set_dont_touch $held }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
 if {[llength $held] > 0} { unset_dont_touch $held }
 
 # REROUTE
@@ -56,7 +69,7 @@ if {$clock_touched > 0} {
 }
 global_connect
 global_route -end_incremental -allow_congestion
-utl::info FLW 946 "ECO close: [llength $held] hold cells and pads held; $changed cells resized or moved, [llength $touched] nets routed again."
+utl::info FLW 946 "ECO close: [llength $held] cells held; $changed cells resized, removed or moved, [llength $touched] nets routed again."
 route_eco $block $route_args
 diode_rounds $block 2 $clock_names $route_args "ECO close"
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
