@@ -6,12 +6,13 @@ source [file join [file dirname [info script]] eco_route_procs.tcl]
 # fill. The fix stage sizes for setup before its hold cells, pads and repeaters are routed, and
 # holds its slew repeaters; in run P18 its result missed setup at ss on scan_out[2] (-0.17 ns, a
 # skid register of u_bank0 driving a slew repeater chain to the east edge) and on the enable of
-# a loop counter's clock gate (-0.04 ns, from the control store's dout0). Sizing alone left the
-# gate at -0.047 ns, behind two buf_2 timing buffers that drive one pin each, so the repair may
-# also take out the timing buffers of earlier repairs (place, rebuffer, wire and split cells).
-# Every other buffer and delay cell (hold cells, repeaters, pads, antenna and port buffers) and
-# every cell on a non-leaf clock net is held. Only the nets that the repair touches are routed
-# again; the final stage extracts the result.
+# a loop counter's clock gate (-0.04 ns, from the control store's dout0). Cells are sized first,
+# with the cells of the non-leaf clock nets, the clock pads and every hold, port and antenna cell
+# held. Sizing alone left the gate at -0.047 ns behind two buf_2 timing buffers that drive one pin
+# each, so the timing buffers of earlier repairs (place and rebuffer cells) with a single load on a
+# path still short are then taken out. repair_timing's own buffer removal
+# crashed here (signal 11). Only the nets that these edits touch are routed again; the final
+# stage extracts the result.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
 }
@@ -28,12 +29,8 @@ foreach net [clock_guides_nonleaf_nets $block] {
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [$inst getMaster]
-    if {[dict exists $clock_cells $name]} {
-        lappend held [get_cells $name]
-    } elseif {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf4s|dlymetal)} [$master getName]] && ![regexp {^(place|rebuffer|wire|split)[0-9]+$} [file tail $name]]} {
+    if {[dict exists $clock_cells $name] || [regexp {(clock_skew_pad|hold_delay|port_delay|antenna_buffer)_} $name]
+        || [regexp {^hold[0-9]+$} [file tail $name]]} {
         lappend held [get_cells $name]
     }
 }
@@ -41,9 +38,42 @@ foreach inst [$block getInsts] {
 # SIZING
 global_route -start_incremental
 lassign [eco_snapshot $block] cell_before net_before
-if {[llength $held] > 0} { set_dont_touch $held }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
-if {[llength $held] > 0} { unset_dont_touch $held }
+set_dont_touch $held
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+unset_dont_touch $held
+
+# TIMING BUFFERS
+# Only a buffer whose one load lies within a short wire is taken out, because the merged net
+# has no extracted parasitics until the final stage.
+set short_wire 20 ;# um
+set removed {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        set name [$inst getName]
+        if {![regexp {^(place|rebuffer)[0-9]+$} [file tail $name]]} continue
+        if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+        set wire [$net getWire]
+        set short [expr {$wire ne "NULL" && [$wire length] <= $short_wire * $dbu}]
+        if {$loads == 1 && [llength [$net getBTerms]] == 0 && $short && [lsearch -exact $removed $name] < 0} {
+            lappend removed $name
+        }
+    }
+}
+if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+    foreach name $removed {
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 948 "ECO close: timing buffer $name is still in the design after it was taken out."
+        }
+    }
+}
+utl::info FLW 949 "ECO close: [llength $removed] single-load timing buffers taken out on paths within 0.05 ns: $removed."
+report_worst_slack -max
 
 # REROUTE
 set before [dict create]
