@@ -7,12 +7,12 @@ source [file join [file dirname [info script]] eco_route_procs.tcl]
 # holds its slew repeaters; in run P18 its result missed setup at ss on scan_out[2] (-0.17 ns, a
 # skid register of u_bank0 driving a slew repeater chain to the east edge) and on the enable of
 # a loop counter's clock gate (-0.04 ns, from the control store's dout0). Cells are sized first,
-# with the cells of the non-leaf clock nets, the clock pads and every hold, port and antenna cell
-# held. Sizing alone left the gate at -0.047 ns behind two buf_2 timing buffers that drive one pin
+# with every cell that drives a clock net and every hold, port and antenna cell held. Sizing alone left the gate at -0.047 ns behind two buf_2 timing buffers that drive one pin
 # each, so the timing buffers of earlier repairs (place and rebuffer cells) with a single load on a
 # path still short are then taken out. repair_timing's own buffer removal
-# crashed here (signal 11). Only the nets that these edits touch are routed again; the final
-# stage extracts the result.
+# crashed here (signal 11). Only the nets that these edits touch are routed again. A register
+# sized on a mixed clock net moves that net's pin, so the clock repair rounds follow, and then
+# fill; the final stage extracts the result.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
 }
@@ -22,14 +22,18 @@ report_worst_slack -min
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
-set clock_cells [dict create]
-foreach net [clock_guides_nonleaf_nets $block] {
-    foreach iterm [$net getITerms] { dict set clock_cells [[$iterm getInst] getName] 1 }
+proc close_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
 }
+
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $clock_cells $name] || [regexp {(clock_skew_pad|hold_delay|port_delay|antenna_buffer)_} $name]
+    if {[close_drives_clock $inst] || [regexp {(clock_skew_pad|hold_delay|port_delay|antenna_buffer)_} $name]
         || [regexp {^hold[0-9]+$} [file tail $name]]} {
         lappend held [get_cells $name]
     }
@@ -50,8 +54,8 @@ set removed {}
 foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} sta_inst]} continue
+        set inst [sta::sta_to_db_inst $sta_inst]
         set name [$inst getName]
         if {![regexp {^(place|rebuffer)[0-9]+$} [file tail $name]]} continue
         if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
@@ -86,20 +90,18 @@ foreach inst [$block getInsts] {
 legalize_new_cells $block $before
 lassign [eco_touched $block $cell_before $net_before] changed touched
 set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
-set clock_touched 0
+set clock_touched {}
 foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    if {$name in $clock_names} { incr clock_touched }
-}
-if {$clock_touched > 0} {
-    utl::error FLW 945 "ECO close: the sizing touched $clock_touched non-leaf clock nets, which only the clock rounds may route."
+    if {$name in $clock_names} { lappend clock_touched $net }
 }
 global_connect
 global_route -end_incremental -allow_congestion
-utl::info FLW 946 "ECO close: [llength $held] cells held; $changed cells resized, removed or moved, [llength $touched] nets routed again."
+set lifted [lift_clock_guides $block $clock_touched]
+utl::info FLW 946 "ECO close: [llength $held] cells held; $changed cells resized, removed or moved, [llength $touched] nets routed again, $lifted guides of [llength $clock_touched] non-leaf clock nets moved to met3 and met4 for the clock repair rounds that follow."
 route_eco $block $route_args
 diode_rounds $block 2 $clock_names $route_args "ECO close"
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.rpt
@@ -107,9 +109,6 @@ if {![design_is_routed]} {
     utl::error FLW 947 "ECO close: the design has unrouted nets."
 }
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -76,7 +76,7 @@ ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/eco_clock $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flo
 ECO_DIODES_INPUTS = $(FLOW_STAMPS)/eco_route $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_diodes.tcl
 ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/eco_diodes $(ECO_REPAIR_COMMON)
 ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco_repair $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_fix.tcl)
-ECO_CLOSE_INPUTS = $(FLOW_STAMPS)/eco_fix $(ECO_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_close.tcl)
+ECO_CLOSE_INPUTS = $(FLOW_STAMPS)/eco_fix $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_close.tcl eco_fill.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco_close $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
@@ -145,10 +145,13 @@ eco-fix: eco-repair
 	    $(call eco_round,5_2_fixed.odb,5_2_trim,5_2_trimmed.odb,eco_fix.tcl,trim) && \
 	    $(call eco_clock_repair,5_2_trim,5_2_trimmed.odb,5_2_route.odb))
 
-# The last setup sizing on the ECO fix stage's routed result, extracted (eco_close.tcl), then fill.
+# The last setup repair on the ECO fix stage's routed result, extracted (eco_close.tcl), the clock
+# repair rounds for the clock nets whose sinks it sized, and fill (eco_fill.tcl).
 eco-close: eco-fix
 	$(call flow_stage,eco_close,$(ECO_CLOSE_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_route.odb,5_2_close,5_3_fillcell.odb,eco_close.tcl) && \
+	    $(call eco_round,5_2_route.odb,5_2_close,5_2_closed.odb,eco_close.tcl) && \
+	    $(call eco_clock_repair,5_2_close,5_2_closed.odb,5_2_close_route.odb) && \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell ECO_INPUT=5_2_close_route.odb ECO_OUTPUT=5_3_fillcell.odb && \
 	    $(ORFS) do-5_route do-5_route.sdc)
 
 # The final layout is also extracted as the ECO rounds and sign-off extract it (the kit's
