@@ -47,22 +47,36 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pi
 unset_dont_touch $held
 
 # TIMING BUFFERS
-# Only a buffer whose one load lies within a short wire is taken out, because the merged net
-# has no extracted parasitics until the final stage.
+# Only a buffer whose one load lies near it is taken out, because the merged net has no
+# extracted parasitics until the final stage, and only on paths that still miss, because a
+# shorter path can lose hold.
 set short_wire 20 ;# um
+proc fix_xy_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return [list $x $y]
+}
 set removed {}
-foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} sta_inst]} continue
-        set inst [sta::sta_to_db_inst $sta_inst]
+        if {[get_property $pin direction] ne "output" || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+        set inst [$iterm getInst]
         set name [$inst getName]
         if {![regexp {^(place|rebuffer)[0-9]+$} [file tail $name]]} continue
         if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
-        set wire [$net getWire]
-        set short [expr {$wire ne "NULL" && [$wire length] <= $short_wire * $dbu}]
+        set span 0
+        foreach other [$net getITerms] {
+            lassign [fix_xy_of $other] x y
+            lassign [fix_xy_of $iterm] x0 y0
+            set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+        }
+        set short [expr {$span <= $short_wire * $dbu}]
         if {$loads == 1 && [llength [$net getBTerms]] == 0 && $short && [lsearch -exact $removed $name] < 0} {
             lappend removed $name
         }
@@ -76,7 +90,7 @@ if {[llength $removed] > 0} {
         }
     }
 }
-utl::info FLW 949 "ECO close: [llength $removed] single-load timing buffers taken out on paths within 0.05 ns: $removed."
+utl::info FLW 949 "ECO close: [llength $removed] single-load timing buffers taken out on paths that still miss: $removed."
 report_worst_slack -max
 
 # REROUTE
