@@ -82,12 +82,24 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count
         }
     }
 }
-if {[llength $removed] > 0} {
-    remove_buffers [get_cells $removed]
-    foreach name $removed {
-        if {[$block findInst $name] ne "NULL"} {
-            utl::error FLW 948 "ECO close: timing buffer $name is still in the design after it was taken out."
-        }
+# remove_buffers with instances given took out every buffer of the design (18,780) in a trial,
+# so each buffer is taken out through the database: its load moves to the input net.
+foreach name $removed {
+    set buffer [$block findInst $name]
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 948 "ECO close: timing buffer $name is still in the design after it was taken out."
     }
 }
 utl::info FLW 949 "ECO close: [llength $removed] single-load timing buffers taken out on paths that still miss: $removed."
