@@ -95,8 +95,8 @@ The architecture plan was reviewed against the statement of work before design w
    * - S4
      - An asynchronous assertion of one domain's reset changed, in mid-cycle, logic that fed running registers of the other domain.
      - serious
-     - The cross-domain half of each reset is asserted and released through a synchronizer on the receiving clock.
-     - bench run ``resets``, assertion swept over the clock phase
+     - The cross-domain half of each reset is asserted and released through a synchronizer on the receiving clock, and it clears its registers synchronously, so that its paths are timed as data.
+     - bench run ``resets``, assertion swept over the clock phase; ``scripts/reset_paths.tcl`` reports the slack of every path from each cross-domain copy on the final layout
    * - S5
      - Clock skew can let a read-data register capture after its macro's ``clk0`` edge, when ``dout0`` has started to change. The macro's timing model has no arc for that change, and the hold check cannot see it.
      - serious
