@@ -49,8 +49,8 @@ reason = "asynchronous reset pins, each released through a synchronizer on every
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_in.u_fifo.write_gray", "u_stream_in.u_fifo.write_count[3]", "u_stream_in.u_fifo.read_gray"]
-reason = "input FIFO pointers in Gray code, each bit through a two-stage synchronizer on the reading side; synthesis merges the write pointer's top bit with the write count's"
+from = ["u_stream_in.u_fifo.write_gray", "u_stream_in.u_fifo.write_count[3]", "u_stream_in.u_fifo.read_gray", "u_stream_in.u_fifo.read_count[3]"]
+reason = "input FIFO pointers in Gray code, each bit through a two-stage synchronizer on the reading side; synthesis merges each pointer's top bit with its count's, which is the same bit in Gray code"
 
 [[crossing]]
 scheme = "qualified"
