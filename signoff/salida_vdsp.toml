@@ -90,7 +90,7 @@ needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
 
 [[fault]]
 name = "idle_gates_open"
-build = "FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb FAULT_OUT=build/power/fault/idle_gates_open.odb openroad -no_init -exit tests/faults/idle_gates_open.tcl"
+build = "mkdir -p build/power/fault && FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb FAULT_OUT=build/power/fault/idle_gates_open.odb openroad -no_init -exit tests/faults/idle_gates_open.tcl"
 command = "db=build/power/fault/idle_gates_open.odb; [ -f $db ] || db=build/flow/results/sky130hd/salida_vdsp/base/3_place.odb; IDLE_POWER_WORK=build/power/fault bash scripts/idle_power.sh $db"
 says = "idle-power ratio"
 needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
