@@ -61,7 +61,7 @@ The architecture plan was reviewed against the statement of work before design w
      - From the entry between ``u_bank1`` and ``u_bank2`` the ``u_coef`` clock pin was 4.05 mm away. At 0.48 ns/mm on met4 and 0.59 ns/mm on met3 with two gate levels the path was about 3.75 ns, and a stock tree about 4 to 4.5 ns, against 3.5 ns.
      - serious
      - A designed minimum-width trunk with a ``clkbuf_16`` about every millimetre, coarse gates at their units, fine gates driving registers, and the west macros mirrored. The specification derives 3.37 ns at the farthest sink.
-     - ``scripts/check_clock_tree.tcl`` after the tree and on the final layout. Open: run P2's designed tree (runs/pass2.rst) gives 4.94 ns insertion and 0.92 ns skew at ss with extracted parasitics (5.41 and 0.80 ns after the tree), against 8.04 and 2.34 ns in run P1. The port and its channel wire take 0.56 ns, each loaded ``clkbuf_16`` stage 0.45 to 0.65 ns, and the ``clk0`` feeds' padding sets the skew. Run P3 (runs/pass3.rst), the same tree after an ECO stage, gives 5.64 ns and 1.62 ns on the routed layout (5.41 and 0.80 ns after the tree), with u_bank5's read registers and clk0 latest. Run P4 (runs/pass4.rst), the same tree scripts, gives 5.22 ns and 0.95 ns on the routed layout. Run P5 (runs/pass5.rst), P4's tree with its padding taken out where the routed wires no longer need it, gives 4.99 ns and 0.735 ns. Run P6 (runs/pass6.rst) builds the trunk as one evenly spaced repeater chain per regional driver with two root buffers, and gives 4.60 ns and 0.733 ns on the routed layout, the macros' clk0 latest; the read-data registers lead their clk0 at both corners. In P6's sign-off paths the port and its root buffer take 1.03 ns and the coarse gate, fine gate and leaf buffer 0.76 to 1.2 ns; the remaining gap to 3.5 ns is open. Run P7 (runs/pass7.rst) measures with sign-off's extraction rules, which read P6's layout at 4.83 ns and 0.804 ns; its post-route pads for skew give 4.98 ns and 0.892 ns, the padded leaf of u_bank1's clk0 becoming the latest pin. No cell can stand at the pin, whose channel wire and buf_2 driver take about 0.45 ns against the plan's 0.15 ns at the port. Run P8 (runs/pass8.rst) counts the pads at their routed delay and gives 4.84 ns and 0.755 ns; its latest pin, u_coef's clk0, reaches the coarse gate at 3.12 ns, and the gates, level and leaf buffers and the clk0 buffer below it take 1.73 ns. Run P9 (runs/pass9.rst), not taken, fed the clk0 pins from above their leaf buffers and gave 4.90 ns and 0.81 ns, the clk0 lead pads being about three times slower at ss than at ff. Runs P11 and P12 (runs/pass11.rst, runs/pass12.rst) keep P8's tree and route the ECO again with the non-leaf clock nets first, and give 4.873 ns and 0.742 ns. Run P16 (runs/pass16.rst) keeps that tree and those routes. Its ECO fix stage counts the skew pads by P12's measured delays, and a trim round restores the read registers' lead on clk0. It gives 4.873 ns and 0.649 ns: the skew is met and the insertion delay is open. The latest pin is u_bank4's clk0. Its path runs through the port and channel (0.48 ns), a balancing clkbuf_2 (0.46 ns), five clkbuf_16 stages (2.25 ns), the gates, level and leaf buffers (1.24 ns) and the clk0 buffer (0.44 ns). Run P17 (runs/pass17.rst), not taken, shares one trunk level between the regional drivers and gives 4.680 ns and 0.660 ns, but its sign-off run fails on electrical and shift-hold items
+     - ``scripts/check_clock_tree.tcl`` after the tree and on the final layout. Open: run P2's designed tree (runs/pass2.rst) gives 4.94 ns insertion and 0.92 ns skew at ss with extracted parasitics (5.41 and 0.80 ns after the tree), against 8.04 and 2.34 ns in run P1. The port and its channel wire take 0.56 ns, each loaded ``clkbuf_16`` stage 0.45 to 0.65 ns, and the ``clk0`` feeds' padding sets the skew. Run P3 (runs/pass3.rst), the same tree after an ECO stage, gives 5.64 ns and 1.62 ns on the routed layout (5.41 and 0.80 ns after the tree), with u_bank5's read registers and clk0 latest. Run P4 (runs/pass4.rst), the same tree scripts, gives 5.22 ns and 0.95 ns on the routed layout. Run P5 (runs/pass5.rst), P4's tree with its padding taken out where the routed wires no longer need it, gives 4.99 ns and 0.735 ns. Run P6 (runs/pass6.rst) builds the trunk as one evenly spaced repeater chain per regional driver with two root buffers, and gives 4.60 ns and 0.733 ns on the routed layout, the macros' clk0 latest; the read-data registers lead their clk0 at both corners. In P6's sign-off paths the port and its root buffer take 1.03 ns and the coarse gate, fine gate and leaf buffer 0.76 to 1.2 ns; the remaining gap to 3.5 ns is open. Run P7 (runs/pass7.rst) measures with sign-off's extraction rules, which read P6's layout at 4.83 ns and 0.804 ns; its post-route pads for skew give 4.98 ns and 0.892 ns, the padded leaf of u_bank1's clk0 becoming the latest pin. No cell can stand at the pin, whose channel wire and buf_2 driver take about 0.45 ns against the plan's 0.15 ns at the port. Run P8 (runs/pass8.rst) counts the pads at their routed delay and gives 4.84 ns and 0.755 ns; its latest pin, u_coef's clk0, reaches the coarse gate at 3.12 ns, and the gates, level and leaf buffers and the clk0 buffer below it take 1.73 ns. Run P9 (runs/pass9.rst), not taken, fed the clk0 pins from above their leaf buffers and gave 4.90 ns and 0.81 ns, the clk0 lead pads being about three times slower at ss than at ff. Runs P11 and P12 (runs/pass11.rst, runs/pass12.rst) keep P8's tree and route the ECO again with the non-leaf clock nets first, and give 4.873 ns and 0.742 ns. Run P16 (runs/pass16.rst) keeps that tree and those routes. Its ECO fix stage counts the skew pads by P12's measured delays, and a trim round restores the read registers' lead on clk0. It gives 4.873 ns and 0.649 ns: the skew is met and the insertion delay is open. The latest pin is u_bank4's clk0. Its path runs through the port and channel (0.48 ns), a balancing clkbuf_2 (0.46 ns), five clkbuf_16 stages (2.25 ns), the gates, level and leaf buffers (1.24 ns) and the clk0 buffer (0.44 ns). Run P17 (runs/pass17.rst), not taken, shares one trunk level between the regional drivers and gives 4.680 ns and 0.660 ns, but its sign-off run fails on electrical and shift-hold items Run P18 (runs/pass18.rst), every stage again from synthesis with the same tree scripts, gives 4.815 ns and 0.691 ns.
    * - R11
      - In each row the met3 tracks 0.34 and 2.38 um above the rail are cut at the met4 straps and the 1.02 um track is reserved, leaving one clean track in four. At least 384 bits cross the array's midline east to west.
      - serious

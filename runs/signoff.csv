@@ -9,16 +9,16 @@ salida_vdsp,bench_gfmul_per_kcycle,16000
 salida_vdsp,bench_idle_from_ns,11352.2
 salida_vdsp,bench_idle_to_ns,64688.2
 salida_vdsp,bench_op_latency_cycles,9
-salida_vdsp,cell_area_um2,829210
+salida_vdsp,cell_area_um2,831933
 salida_vdsp,core_area_um2,8.11021e+06
 salida_vdsp,die_area_um2,8.23368e+06
-salida_vdsp,excepted_endpoints,1954
+salida_vdsp,excepted_endpoints,2050
 salida_vdsp,exceptions,14
-salida_vdsp,hold_slack_ns,0.053754
+salida_vdsp,hold_slack_ns,0.045596
 salida_vdsp,max_delays_ns,13.333
 salida_vdsp,period_ns,13.333
-salida_vdsp,power_mw,129.672
-salida_vdsp,setup_slack_ns,0.058476
-salida_vdsp,synth_cells,95401
-salida_vdsp,timed_endpoints,27609
-salida_vdsp,wire_length_um,7.21182e+06
+salida_vdsp,power_mw,129.66
+salida_vdsp,setup_slack_ns,-0.007212
+salida_vdsp,synth_cells,95804
+salida_vdsp,timed_endpoints,27591
+salida_vdsp,wire_length_um,7.17595e+06

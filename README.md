@@ -1,46 +1,59 @@
 # Salida-VDSP
 
-Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequencer issues one vector operation per cycle to sixteen slices, each with a 12x12 multiply-accumulate, a radix-2 add-compare-select butterfly and a GF(2^8) multiplier. Operands come from eight 512x32 vector banks through a 16-lane crossbar, results return through a shuffle-exchange stage, and a coefficient memory broadcasts twiddles and code constants. It runs the OFDM FFT, the inner Viterbi decoder and the Reed-Solomon kernels at 75 MHz on sky130hd, with ten SRAM macros in two rows.
+Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequencer issues one vector operation per cycle to sixteen slices, each with a 12x12 multiply-accumulate, a radix-2 add-compare-select butterfly and a GF(2^8) multiplier. Operands come from eight 512x32 vector banks through a 16-lane crossbar, results return through a shuffle-exchange stage, and a coefficient memory broadcasts twiddles and code constants. It runs the OFDM FFT, the inner Viterbi decoder and the Reed-Solomon kernels at 75 MHz on sky130hd, with ten SRAM macros in two rows. The slice count is the parameter `SLICES` (16, accepted 8 to 16); the layout is built at 16.
 
-![Run P16, routed](runs/pass16_final.png)
+![Run P18, routed](runs/pass18_final.png)
 
-The whole sign-off run on run P16's final layout reads **SIGNOFF PASS (30 passed)** (runs/pass16.rst, runs/pass16_signoff.txt). One target of the statement of work is still missed: the clock tree's insertion delay, 4.873 ns against 3.5 ns at the slow corner, which the project's own check measures (scripts/check_clock_tree.tcl). The skew now meets its target: 0.649 ns against 0.7 ns (P12: 0.742 ns). Sign-off's clock checks pass. P16's ECO fix stage counts its skew pads by the delays measured on P12's layout and judges them in two passes. Where a pad took away the lead of a macro's read registers on its clk0, a trim round on the stage's own routed result, extracted, delays that clk0 again (runs/pass13.rst to runs/pass16.rst). Runs P11 to P16 route the non-leaf clock nets first and alone on met3 and met4, and the final layout has no non-leaf clock wire below met3. Runs P13 to P15 and P17 were not taken; their records give the reasons. P17 built a tree with one shared trunk level, which cut the insertion delay to 4.680 ns with 0.660 ns of skew, but its sign-off run failed on a slew pin, a capacitance pin and a shift-mode hold, and it left two non-leaf clock segments below met3 (runs/pass17.rst). P12, the previous candidate, read SIGNOFF PASS with 0.742 ns of skew (runs/pass12.rst).
+The whole sign-off run on run P18's final layout reads **SIGNOFF FAIL (28 passed; failed: slack, faults)** (runs/pass18.rst, runs/pass18_signoff.txt). The slack failure is one output: scan_out[2] misses its functional output budget by 0.007 ns at ss, and it stands in signoff/pending. The faults failure is the two clock-layer faults, which cannot show the check catching them while the clean layout fails it (pending), and the idle-gates fault, whose build wrote into a folder that only earlier runs had left. That entry now makes its folder, and a run of the faults class alone on the same layout is recorded in runs/pass18.rst. Two targets of the statement of work are missed, both measured by the project's own checks: the clock tree's insertion delay, 4.815 ns against 3.5 ns at ss, and non-leaf clock wire below met3, with 1,349 segments beyond the pin access that the clock layer check now allows. The skew meets its target at 0.691 ns against 0.7 ns.
 
 ## Targets and results
 
-Figures come from run P16 and from the whole sign-off run `signoff run signoff/salida_vdsp.toml --record` on its final layout, at commit 0cfecef, unless a row names another source. P16 kept P4's synthesis and placement (flow of 1ffd627), P6's tree and routes (inputs of 4956b26), and P11's ECO stages (inputs of c57892d: ECO repair and global route, clock rounds, route, markers and diodes, clock repair rounds). It ran its ECO fix and final stages with the inputs of 5e2d275 (runs/pass11.rst, runs/pass16.rst); 0cfecef changes only the records and the pending list. The project's clock checks read the final layout extracted with sign-off's rules (`6_final_slow.spef`, `6_final_fast.spef`). The RTL is that of a1c4cae, unchanged since run P1. Every figure through an SRAM rests on its typical-only model. The README describes the commit that adds the P16 records and later.
+Figures come from run P18 and from the whole sign-off run `signoff run signoff/salida_vdsp.toml -j 12 --record` on its final layout, at commit f3f734c, unless a row names another source. P18 built every stage from synthesis with the RTL and flow of commit 29a24bc through the ECO fix stage, and its ECO close and final stages with the flow of commit 8d2cee1 (runs/pass18.rst). The project's clock checks read the final layout extracted with sign-off's rules (`6_final_slow.spef`, `6_final_fast.spef`). Every figure through an SRAM rests on its typical-only model.
+
+| Target (statement of work) | Required | Measured (P18) | Status |
+|---|---|---|---|
+| Core clock, setup at ss with 0.4 ns uncertainty (func and shift) | slack 0 or more | -0.007 ns at scan_out[2] (func, ss), +0.017 ns at every register and clock gate (sign-off `slack`) | missed by 0.007 ns at one output |
+| Hold at ss and ff with 50 ps uncertainty (func and shift) | slack 0 or more | +0.046 ns worst (sign-off `slack`) | met |
+| Front-end port (13 ns on `fe_clk`), demapper port (5.3 ns on `core_clk`) | slack 0 or more | inside the sign-off `slack` items, which pass for these ports | met |
+| Core-clock skew at ss | 0.7 ns or less | 0.691 ns, sinks 4.125 to 4.815 ns (scripts/check_clock_tree.tcl) | met |
+| Core-clock insertion delay at ss | 3.5 ns or less | 4.815 ns (scripts/check_clock_tree.tcl) | missed |
+| Idle power against full load | 15% or less | 8.4% (ratio 0.0842, scripts/idle_power.sh) | met |
+| Flops behind clock gates | 90% or more | 99.1% (scripts/gated_share.py) | met |
+| Static IR drop per rail, SRAMs at 5 mW | 3% or less | 0.034% on VDD, 0.025% on VSS (sign-off `ir`) | met |
+| Operation latency, issue to write-back | 9 cycles or fewer | 9 cycles (bench figure) | met |
+| Throughput at 16 slices | 4 complex MACs, 16 butterflies or 16 GF multiplies per cycle | 4000, 16000 and 16000 per 1000 cycles (bench figures) | met |
+| Outline | 1.5:1, 45% starting utilization | 1.5012, 45.1% placed, 46.4% final | met |
+| Non-leaf clock nets on met3 and met4 only | 0 segments below met3 beyond pin access | 1,349 segments (3,062.8 um) beyond 0.865 um of their pins (scripts/check_floorplan.py) | missed |
+| Padding | 0 violations | 0 of 863 cells | met |
+| Reserved met3 tracks | no block shape | 547 tracks clear | met |
+| Size | about 40,000 cells (estimate) | 95,804 synthesized (sign-off `size`) | over the estimate |
+| Power at the sustained workload | (no target) | 129.7 mW (sign-off `power`) | |
+| Hand-off views | GDS, netlist, constraints, abstract, timing model | GDS, netlist, SDC and SPEF; no LEF abstract, no Liberty model | open |
 
 ## Closed and open
 
 Closed:
 - The specification (doc/), the interface specification with packet, register and microcode formats, and the review table.
-- The full-size RTL with all ten macros, the nine-stage pipeline, the whole-pipeline hold with skid registers, four reset synchronizers and two levels of clock gating. Bench, coverage and mutants pass, and the final netlist passes equivalence, RTL comparison, gate-level simulation, structure and crossings in the sign-off run.
-- Floorplan, grid, scan, placement, a designed clock tree, global and detailed routing, ECO stages with the non-leaf clock nets routed first on met3 and met4 and clock repair rounds, a post-route ECO fix stage on the routed database with a trim round on its own extracted result, GDS and a whole sign-off run. Routing, antennas, DRC and LVS are clean; placement, macros, grid, power, IR drop, parasitics, corners, SDC, constraints, exceptions, clocks and faults pass, and so do setup and hold in both modes at every corner, slew, capacitance, clock-pin slew and the port registers' skew. The sign-off run reads SIGNOFF PASS (30 passed), with no pending row for it.
-- The project's own checks on the final layout: reserved tracks, utilization, padding, read-register distance, read-register clock lead, clock layers (0 non-leaf segments below met3), clock skew (0.649 ns at ss, limit 0.7 ns), scan shift through every chain, four-state outputs after reset, gated share and idle-power ratio pass.
+- The full-size RTL with all ten macros, the nine-stage pipeline, the whole-pipeline hold with skid registers, four reset synchronizers whose cross-domain copies clear synchronously, two levels of clock gating, and the array's behaviour below sixteen slices. Bench, coverage and mutants pass, the kernels run at eight slices (`make slices8`), and the final netlist passes equivalence, RTL comparison, gate-level simulation, structure and crossings in the sign-off run.
+- Floorplan, grid, scan, placement, a designed clock tree, global and detailed routing, ECO stages with the non-leaf clock nets routed first on met3 and met4 and clock repair rounds, a post-route ECO fix stage with a trim round, an ECO close stage for the last setup misses, GDS and a whole sign-off run.
+- In the sign-off run routing, antennas, DRC and LVS are clean. Placement, macros, grid, power, IR drop, parasitics, corners, SDC, constraints, exceptions, clocks, electrical (slew, capacitance, fanout, port buffers) and crossings pass, and so do hold in both modes at every corner and setup at every register and clock gate. The project's own checks pass on the final layout except the clock layers and the insertion delay: reserved tracks, utilization, padding, read-register distance and clock lead at ss and ff, clock skew (0.691 ns), scan shift through every chain, four-state outputs after reset, gated share (99.1%) and idle-power ratio (0.0842). The reset-copy path report reads +7.976 ns of setup and +0.242 ns of hold at its worst.
 
-RTL freeze: the RTL of commit a1c4cae is frozen. The open items below are taken on in the constraints and the layout. A later RTL change needs a reason from a report, a review or a failing test. The frozen outline is the macro-row outline: the core is 5 x 683.10 + 4 x 20 = 3495.54 um wide, the 1.5:1 aspect makes it 2320.16 um tall (8.110 mm2, die 3515.78 x 2341.92 um, 8.234 mm2 with the 10 um ring), and utilization is 45.1% placed. The 45% rule alone would give a core of 7.725 mm2, which cannot hold the macro rows.
+RTL: the RTL changed after run P16 for the bounded sample credit, the synchronous clears of the cross-domain reset copies and the array below sixteen slices. P18's netlist was synthesized from the RTL of 29a24bc. The later RTL change (commits 9821375 and d338d60) adds generate branches for `SLICES` below 16 only; the sign-off run's `rtl` check compares P18's final netlist with the RTL of the commit it runs at. The outline is the macro-row outline frozen at the first RTL freeze: the core is 5 x 683.10 + 4 x 20 = 3495.54 um wide, the 1.5:1 aspect makes it 2320.16 um tall (8.110 mm2, die 3515.78 x 2341.92 um, 8.234 mm2 with the 10 um ring). The 45% rule alone would give a core of 7.725 mm2, which cannot hold the macro rows.
 
-Open (signoff/pending, runs/pass8.rst, runs/pass9.rst, runs/pass16.rst, runs/pass17.rst):
-- Clock tree insertion delay: 4.873 ns against 3.5 ns at ss, with sign-off's extraction rules (P16), at u_bank4's clk0. Its path in P16 is made of:
-  - the port's buf_2 driver and the channel wire, 0.48 ns;
-  - a balancing `clkbuf_2` at the root, 0.46 ns;
-  - two entry and three trunk `clkbuf_16` stages, 2.25 ns;
-  - the coarse gate, level and leaf buffers, 1.24 ns;
-  - the `clkbuf_4` that gives the read registers their lead on clk0, 0.44 ns.
-
-  Run P17 (runs/pass17.rst, not taken) shared the trunk between the regional drivers: one root, ten heads and fifteen branch drivers. It reached 4.680 ns on its final layout, where u_bank7's clk0 still met two tree-stage padding cells (0.54 ns) and 1.66 ns of gate, level, leaf and clk0 buffers. The tree needs fewer stages below the coarse gates as well.
-
-  No cell can stand at the pin, because the channel between u_bank1 and u_bank2 is blocked and has no rows. A pass computed from the kit's ss tables (runs/pass9.rst) gives about 3.66 ns with the late derate. That tree would have 1.5 mm trunk segments and fine gates driving their registers directly, and the port would still cost 0.43 ns instead of the plan's 0.15 ns. Closing the target needs a new tree stage (port, root and trunk) and every stage after it.
-- The trim round's counts are approximate. It counts the wire of the nets that it touches by their pins' distance (0.25 fF/um), since the timer drops their extracted wire. In P16 it delayed u_bank0's and u_bank6's clk0:
-  - u_bank0's clk0, behind an added `clkbuf_2`, came to 4.740 ns, against 4.739 ns counted.
-  - u_bank6's clk0, behind its buffer made a `clkbuf_2`, came to 4.643 ns, against 4.748 ns counted. That leaves its read registers 0.198 ns ahead at ss, under the round's 0.2 ns, and 0.068 ns ahead at ff. The check asks 0.05 ns at each corner.
-  - The round's way of taking an added cell out again did not run in P16. It works through the database, since `remove_buffers` left such a cell in place in P15.
-  - The first round's pads in front of a leaf's own registers are counted without the time they take off the leaf's clk0 branch. The trim round mends the leads afterwards.
-- The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them. P9 and P17 connected each cell before holding it, and that change went back with their tree stages.
-- Repeated code (`duplicates`): flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl, flow/clock_balance.tcl repeats one of its own loops, and the ECO fix stage's location helper has the shape of one in flow/clock_trunk.tcl; joining them changes the inputs of the tree stage that P12 kept. flow/eco_route.tcl and flow/eco_diodes.tcl share their session start and end, and flow/eco_clock.tcl and flow/eco_clock_repair.tcl their session start; joining them changes the inputs of P11's ECO stages. P17 joined all of these but the location helper, and the joins went back with its tree stage. The diode rounds of the ECO and ECO fix stages are joined in flow/eco_route_procs.tcl.
-- The clock repair rounds see only what the router reports: a net that a round leaves in a marker loses its wire for the next round, and the last round routes only nets without wire, without blockage, so a net left there would keep wire below met3 or a marker; in P11, P12 and P16 the last round had nothing to route. In P17 the round before it left two segments below met3 on two nets, and the last round kept them, with a message that names only nets without wire. A probe round with 6.0 um windows left 9 segments on the same nets. The antenna margin of the clock rounds is read from the checker's verbose report of each net (tests/flow/antenna_margin.tcl covers the reading, not the checker).
-- The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices (eight would give 2000 complex MACs per 1000 cycles).
+Open (signoff/pending, runs/pass17.rst, runs/pass18.rst):
+- Clock tree insertion delay: 4.815 ns against 3.5 ns at ss, with sign-off's extraction rules (P18), over 5943 sinks; the skew meets its target at 0.691 ns against 0.7 ns. Run P16's latest path took 0.48 ns at the port driver and channel wire, 0.46 ns in a balancing `clkbuf_2` at the root, 2.25 ns in two entry and three trunk `clkbuf_16` stages, 1.24 ns in the coarse gate, level and leaf buffers, and 0.44 ns in the `clkbuf_4` that gives the read registers their lead on clk0. Run P17 (runs/pass17.rst, not taken) shared the trunk between the regional drivers and reached 4.680 ns. No cell can stand at the pin, because the channel between u_bank1 and u_bank2 is blocked and has no rows. Closing the target needs a new tree stage (port, root and trunk) with fewer stages below the coarse gates, and every stage after it.
+- Non-leaf clock wire below met3: the clock layer check now takes such wire as pin access only within 0.865 um of one of the net's own pin shapes (the via stack at an access point and one met2 stub to the next met3 track). P18's final layout has 1,349 segments (3,062.8 um) beyond that on 1,050 nets, and 2,512 segments (1,755.7 um) within it. The ECO stages' clock rounds still count with their 6.9 um reach, by which the layout has none. A trial of rounds that block met1 and met2 outside 0.865 um windows left 379 segments and 25 nets without wire on a copy of P18's ECO database (runs/pass18.rst). The two planted clock-layer faults cannot show the check catching them while the clean layout fails it, so they stand in signoff/pending as well.
+- Hand-off views: no LEF abstract and no Liberty timing model have been built, and no make target builds the hand-off views (doc/integration.rst, Hand-off views). The flow writes the GDS, the netlist and the SPEF files.
+- The ECO close stage is new in P18 and has run once. It repeats the reroute steps of the ECO fix stage's `fix_reroute` and the buffer removal of its trim round, because joining them changes the ECO fix stage's inputs. Its removal of timing buffers reads stale parasitics for the merged nets until the final stage extracts them.
+- The trim round's counts are approximate (0.25 fF/um of wire over the pins' distance); in P18 it delayed no clk0. Its way of taking an added cell out has not run in a full pass.
+- The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them.
+- Repeated code (`duplicates`): flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl, flow/clock_balance.tcl repeats one of its own loops, the ECO fix stage's location helper has the shape of one in flow/clock_trunk.tcl, flow/eco_route.tcl and flow/eco_diodes.tcl share their session start and end, flow/eco_clock.tcl and flow/eco_clock_repair.tcl their session start, and flow/eco_close.tcl repeats parts of flow/eco_fix.tcl.
+- The clock repair rounds see only what the router reports. The last round routes only nets without wire, without blockage, so a net left there keeps wire below met3 or a marker, and its message FLW-0965 names only nets without wire. In P18 the ECO's last repair round left 3 segments (by the 6.9 um reach) on one net, and the ECO fix stage's rounds read 0 by the same reach.
+- The front-end reset clears the FIFO's write pointer at once, and the core copy clears the read side two synchronizer stages later. If the copy's first stage resolves a cycle later than the pointer's, one stale FIFO entry can be taken as a sample (doc/design_review.rst, Open weaknesses). The bench's synchronizers have no metastable resolution.
+- Below sixteen slices: the kernels run at eight slices in `make slices8`; slice counts 9 to 15 have been simulated only by a directed self-check outside the repository. The 4K-symbol timing and the front-end buffer size are given for sixteen slices, and below twelve slices the FFT needs a negated twiddle table, since only complex MAC groups 2 and 3 subtract.
+- The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices.
 - Two mutant survivors that no legal port sequence can show are listed in doc/verification.rst with their reasons. Synthesis keeps 38 unloaded flops (doc/design_review.rst).
+- Rebuild: P18's stages were built from the RTL of 29a24bc. The RTL of later commits synthesizes to a different netlist, so `make final` on a later checkout runs every stage again (about five hours here).
 
 ## Use
 
@@ -48,7 +61,7 @@ The test command, which CI runs on a clean checkout:
 
     bash .ci/run
 
-It runs `signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own check (`ci-flow`), `signoff run --early` on the placed database, `scripts/check_floorplan.py` on the detailed placement, `scripts/fourstate.sh` and the flow's own tests (`make flow-tests`). Other targets: `make place`, `make cts`, `make grt`, `make route`, `make eco` (clock padding, repair and global route on the routed database's parasitics), `make eco-clock` (the non-leaf clock nets routed first, alone, on met3 and met4), `make eco-route` (every other net around them), `make eco-diodes` (the router's markers and the antenna diodes), `make eco-repair` (clock repair rounds for clock nets moved below met3), `make eco-fix` (repeaters, hold cells, skew pads and antenna buffers on the extracted routed database, rerouting the nets they touch, then a trim of the clk0 buffers whose read registers lost their lead, on the extracted result, then the clock repair rounds), `make final`, `make bench`, `make fourstate`, `make scan-shift`, `make gated-share`, `make check-clock`, `make idle-power`, `make signoff` (the flow to GDS, the whole sign-off run and the project's checks on the final layout).
+It runs `signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own check (`ci-flow`), `signoff run --early` on the placed database, `scripts/check_floorplan.py` on the detailed placement, `scripts/fourstate.sh`, the kernels at eight slices (`make slices8`) and the flow's own tests (`make flow-tests`). Other targets: `make place`, `make cts`, `make grt`, `make route`, `make eco` (clock padding, repair and global route on the routed database's parasitics), `make eco-clock` (the non-leaf clock nets routed first, alone, on met3 and met4), `make eco-route` (every other net around them), `make eco-diodes` (the router's markers and the antenna diodes), `make eco-repair` (clock repair rounds for clock nets moved below met3), `make eco-fix` (repeaters, hold cells, skew pads and antenna buffers on the extracted routed database, rerouting the nets they touch, then a trim of the clk0 buffers whose read registers lost their lead, then the clock repair rounds), `make eco-close` (the last setup sizing and timing-buffer removal on the extracted result, the clock repair rounds, and fill), `make final`, `make bench`, `make slices8`, `make fourstate`, `make scan-shift`, `make gated-share`, `make check-clock`, `make idle-power`, `make signoff` (the flow to GDS, the whole sign-off run and the project's checks on the final layout, the reset-copy path report among them).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3, and the sky130A PDK with its SRAM macros in $PDK_ROOT.
 
@@ -57,7 +70,7 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenR
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/, tests/ | testbench, four-state bench, generated cases (tests/cases) and planted faults |
+| tb/, tests/ | testbench, eight-slice top, four-state bench, generated cases (tests/cases) and planted faults |
 | model/ | reference model and microcode assembler |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration, hooks and floorplan generation |
