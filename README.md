@@ -41,6 +41,7 @@ Closed:
 RTL: the RTL changed after run P16 for the bounded sample credit, the synchronous clears of the cross-domain reset copies and the array below sixteen slices. P18's netlist was synthesized from the RTL of 29a24bc. The later RTL change (commits 9821375 and d338d60) adds generate branches for `SLICES` below 16 only; the sign-off run's `rtl` check compares P18's final netlist with the RTL of the commit it runs at. The outline is the macro-row outline frozen at the first RTL freeze: the core is 5 x 683.10 + 4 x 20 = 3495.54 um wide, the 1.5:1 aspect makes it 2320.16 um tall (8.110 mm2, die 3515.78 x 2341.92 um, 8.234 mm2 with the 10 um ring). The 45% rule alone would give a core of 7.725 mm2, which cannot hold the macro rows.
 
 Open (signoff/pending, runs/pass17.rst, runs/pass18.rst):
+- Setup at one output: scan_out[2], launched by u_bank0's skid register at the west end of scan chain 2, misses its functional output budget (10 ns from the mean arrival) by 0.007 ns at ss in the sign-off run. The ECO close stage's own timing read it 0.066 ns inside against the SDC's reference register, so its 0.05 ns margin did not cover sign-off's mean arrival. A further sizing round on the routed layout, judged against sign-off's mean, is open.
 - Clock tree insertion delay: 4.815 ns against 3.5 ns at ss, with sign-off's extraction rules (P18), over 5943 sinks; the skew meets its target at 0.691 ns against 0.7 ns. Run P16's latest path took 0.48 ns at the port driver and channel wire, 0.46 ns in a balancing `clkbuf_2` at the root, 2.25 ns in two entry and three trunk `clkbuf_16` stages, 1.24 ns in the coarse gate, level and leaf buffers, and 0.44 ns in the `clkbuf_4` that gives the read registers their lead on clk0. Run P17 (runs/pass17.rst, not taken) shared the trunk between the regional drivers and reached 4.680 ns. No cell can stand at the pin, because the channel between u_bank1 and u_bank2 is blocked and has no rows. Closing the target needs a new tree stage (port, root and trunk) with fewer stages below the coarse gates, and every stage after it.
 - Non-leaf clock wire below met3: the clock layer check now takes such wire as pin access only within 0.865 um of one of the net's own pin shapes (the via stack at an access point and one met2 stub to the next met3 track). P18's final layout has 1,349 segments (3,062.8 um) beyond that on 1,050 nets, and 2,512 segments (1,755.7 um) within it. The ECO stages' clock rounds still count with their 6.9 um reach, by which the layout has none. A trial of rounds that block met1 and met2 outside 0.865 um windows left 379 segments and 25 nets without wire on a copy of P18's ECO database (runs/pass18.rst). The two planted clock-layer faults cannot show the check catching them while the clean layout fails it, so they stand in signoff/pending as well.
 - Hand-off views: no LEF abstract and no Liberty timing model have been built, and no make target builds the hand-off views (doc/integration.rst, Hand-off views). The flow writes the GDS, the netlist and the SPEF files.
