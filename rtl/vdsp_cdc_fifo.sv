@@ -112,11 +112,15 @@ module vdsp_cdc_fifo #(
 
   // POINTER SYNCHRONIZERS
   // They have no synchronous clear. Each follows the other side's pointer, which is held at zero
-  // for longer than two edges of this side while the clear lasts.
+  // for more edges of this side than it has stages while the clear lasts.
+  // The write pointer takes three stages, one more than the read side's copy of the write side's
+  // reset, so a pointer that the write side's reset clears at once reaches rd_valid no earlier
+  // than the edge at which that copy's rd_clear acts, even when the copy's first stage takes the
+  // reset one edge after the pointer's first stage takes the cleared pointer.
   logic [ADDR_BITS:0] write_gray_synced;
   logic [ADDR_BITS:0] read_gray_synced;
 
-  vdsp_sync #(.WIDTH(ADDR_BITS + 1)) u_write_gray_sync (
+  vdsp_sync #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_write_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
     .d     (write_gray),
@@ -132,7 +136,7 @@ module vdsp_cdc_fifo #(
 
   // FILL LEVELS
   // A word is read only once the synchronized write pointer has passed it,
-  // so its storage entry has been stable for two rd_clk edges.
+  // so its storage entry has been stable for three rd_clk edges.
   assign rd_valid = read_gray != write_gray_synced;
   assign rd_data  = storage[read_count[ADDR_BITS-1:0]];
   assign rd_used  = from_gray(write_gray_synced) - read_count;
