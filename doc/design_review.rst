@@ -115,7 +115,8 @@ Open weaknesses
 
 These were found by reasoning and by unit benches after the reviews, and stay listed until a run or a change closes them.
 
-- A front-end reset clears the FIFO's write pointer at once, while the core copy of the reset clears the read side two synchronizer stages later, at a ``core_clk`` edge. The core side's pointer synchronizer passes the cleared pointer, possibly torn, in the cycle before that edge, and the clear then wins over the parser's pop. If the copy's first stage resolves one cycle later than the pointer's, the parser can present one stale FIFO entry for a cycle before the clear, and the sequencer can take it as a sample. The bench run ``resets`` sweeps the reset over the clock phases with zero-delay synchronizers, so it does not show a metastable resolution. The stream input and its synchronizers must be placed together at the west edge.
 - The control-store word read after the falling edge feeds the LOOP and JUMP decode and the next fetch address in half a cycle. It is the worst setup path at placement (+0.04 ns in run T2) and after the tree of run P1 (-1.48 ns), where the control store is clocked about 2 ns after the sequencer's registers. It rests on the SRAM's typical-only model.
 - The front-end side may take a word for up to three ``fe_clk`` edges after ``core_rst_n`` falls, and discards it with the packet that the reset cuts off. The interface specification states this window.
 - Synthesis keeps 38 flip-flops that load nothing (for example the low four bits of each coefficient half in ``u_cmem.coef_data`` and parts of the SX control word), and the placer removes them. The RTL should drop these bits.
+
+A front-end reset whose core copy takes the pin one ``core_clk`` edge after the write pointer's synchronizer takes the cleared pointer cannot make the parser take a stale FIFO entry. The write pointer crosses through three stages, one more than the copy, so the copy's clear acts no later than the first pop that the cleared pointer allows (design specification, Clocks and resets). The bench run ``resets_late_copy`` holds the copy one edge late in mid-packet and between packets.

@@ -154,7 +154,9 @@ front-end copy     fe_clk    core_rst_n  at an fe_clk edge   at an fe_clk edge  
 front-end reset    fe_clk    fe_rst_n    asynchronously      asynchronously        input register, FIFO write side, ``fe_ready``
 =================  ========  ==========  ==================  ====================  ============================================
 
-All four release at an edge of the clock they sit on, and ``test_mode`` bypasses all four. A cross-domain copy is asserted through the synchronizer and acts as a synchronous clear, because the registers it clears feed registers of a domain that keeps running (the sequencer's credit, count and hold, the SRAM pin registers, the FIFO entries). Its path is then ordinary data, timed at setup and hold in every mode, where an asynchronous clear would reach those registers through clear-to-output arcs that static timing leaves out by default. The clock gates of the parser and of the FIFO's write pointer open for the clear. The pointer synchronizers are reset only by their own side's reset, and they follow the other side's pointer, which a clear holds at zero for longer than their two stages. A front-end reset must not change the write pointer that the core side samples before the core copy has stopped the parser, because a torn pointer would let the parser take a word that was never written.
+All four release at an edge of the clock they sit on, and ``test_mode`` bypasses all four. A cross-domain copy is asserted through the synchronizer and acts as a synchronous clear, because the registers it clears feed registers of a domain that keeps running (the sequencer's credit, count and hold, the SRAM pin registers, the FIFO entries). Its path is then ordinary data, timed at setup and hold in every mode, where an asynchronous clear would reach those registers through clear-to-output arcs that static timing leaves out by default. The clock gates of the parser and of the FIFO's write pointer open for the clear. The pointer synchronizers are reset only by their own side's reset, and they follow the other side's pointer, which a clear holds at zero for longer than their stages. A front-end reset must not change the write pointer that the core side samples before the core copy has stopped the parser, because a torn pointer would let the parser take a word that was never written. The write pointer therefore crosses to ``core_clk`` through three stages, one more than the core copy. The pin reaches the copy's first stage within the SDC's 13.333 ns bound less setup, while the cleared pointer leaves the write side only after two clear-to-output arcs. The copy's first stage therefore takes the reset at most one edge after the pointer's first stage takes the cleared pointer, whether it resolves late or its input arrives later. Its clear then acts, at the latest, at the first edge at which the third stage lets the parser pop, and the clear wins over the pop.
+
+The read pointer crosses to ``fe_clk`` through two stages. A core reset clears it at once, so the front-end side can see the cleared pointer one edge before its copy clears the write side. Its only effect is on ``fe_ready`` inside the window in which the interface specification discards a word taken (Resets), and the read side reads nothing while it is in reset.
 
 The minimum low time of either pin is set by the slower clock. The far copy asserts up to three ``fe_clk`` periods after the pin falls (two stages, and one more when the first stage goes metastable). One more period keeps both sides of the FIFO in reset together before either releases. That is 4 x 27.344 = 109.4 ns, and the interface specification states 110 ns, alone or together. The ``core_clk`` copy of ``fe_rst_n`` asserts within 3 x 13.333 = 40 ns.
 

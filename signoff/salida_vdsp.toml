@@ -49,8 +49,14 @@ reason = "asynchronous reset pins, each released through a synchronizer on every
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_in.u_fifo.write_gray", "u_stream_in.u_fifo.write_count[3]", "u_stream_in.u_fifo.read_gray", "u_stream_in.u_fifo.read_count[3]"]
-reason = "input FIFO pointers in Gray code, each bit through a two-stage synchronizer on the reading side; synthesis merges each pointer's top bit with its count's, which is the same bit in Gray code"
+from = ["u_stream_in.u_fifo.write_gray", "u_stream_in.u_fifo.write_count[3]"]
+stages = 3
+reason = "input FIFO write pointer in Gray code, each bit through three stages on core_clk, one more than the core copy of fe_rst_n (design specification, Clocks and resets); synthesis merges the pointer's top bit with its count's, which is the same bit in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.u_fifo.read_gray", "u_stream_in.u_fifo.read_count[3]"]
+reason = "input FIFO read pointer in Gray code, each bit through two stages on fe_clk; synthesis merges the pointer's top bit with its count's, which is the same bit in Gray code"
 
 [[crossing]]
 scheme = "qualified"
