@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] eco_session.tcl]
 source [file join [file dirname [info script]] eco_route_procs.tcl]
 
 # SETUP CLOSURE
-# A last setup repair on the ECO fix stage's routed result, read on its own extraction, before
+# A last setup repair on the synchronizer stage's routed result, read on its own extraction, before
 # fill. The fix stage sizes for setup before its hold cells, pads and repeaters are routed, and
 # holds its slew repeaters; in run P18 its result missed setup at ss on scan_out[2] (-0.17 ns, a
 # skid register of u_bank0 driving a slew repeater chain to the east edge) and on the enable of
