@@ -768,6 +768,110 @@ def case_resets():
     return case
 
 
+# FRONT-END RESETS WITH A LATE CORE COPY
+# Run below tests/resets_late_copy_tb.sv (make resets-late-copy), which holds the first stage of the core copy
+# of fe_rst_n for one more core_clk edge after every fall of the pin.
+
+def case_resets_late_copy():
+    case = Case("resets_late_copy", 23, timeout_us=1000)
+    rng = case.rng
+    case.boot()
+
+    program = Program(16)
+    program.emit(grant(48), wait(24), halt())
+    case.send(case.install(program))
+    program = Program(24)
+    program.emit(stat(), seta(READ, 0))
+    readback(program, 3, "dump")
+    program.emit(halt())
+    case.send(case.install(program))
+    for origin, count in ((48, 16), (52, 20)):
+        program = Program(origin)
+        program.emit(grant(count), wait(count), halt())
+        case.send(case.install(program))
+    program = Program(56)
+    program.emit(grant(8), wait(8), stat(), seta(READ, 64))
+    readback(program, 3, "dump")
+    program.emit(halt())
+    case.send(case.install(program))
+
+    # RESET drops the words that the bench has not yet sent
+    def core_reset():
+        case.op(SENT)
+        case.op(CYCLES, 40)
+        case.op(RESET, CORE)
+        case.op(DELAY, 110_000)
+        case.op(RELEASE, CORE)
+        case.model.core_reset()
+        case.op(CYCLES, 8)
+
+    def fe_reset(delay):
+        case.op(DELAY, delay)
+        case.op(RESET, FE)
+        case.op(DELAY, 110_000)
+        case.op(RELEASE, FE)
+
+    # in mid-packet
+    # A core reset before each point clears the input buffer, so that its pointers stand at 36 or 40 (4 or 8 modulo
+    # 16) once the words taken so far have drained. One word is offered every four fe_clk periods, and fe_rst_n falls
+    # 1.25 to 108.75 ns after the edge that took the last one, in every part of its way through the crossing and in
+    # the empty buffer after it.
+    for taken in (5, 9):
+        for point in range(44):
+            core_reset()
+            first = [rng.getrandbits(32) for _ in range(24)]
+            cut = [rng.getrandbits(32) for _ in range(16)]
+            after = [rng.getrandbits(32) for _ in range(8)]
+            before = regs(SPTR, [0]) + [start(16)] + samples(first) + regs(SPTR, [0])
+            header = samples(cut)[:1]
+
+            case.send(before, model=False)
+            case.op(SENT)
+            case.op(CYCLES, 30)
+            case.op(MARK)
+            case.op(FERATE, 4)
+            case.send(header + cut, model=False)
+            case.op(ACCEPTED, 1 + taken)
+            fe_reset(1_250 + 2_500 * point)
+            case.op(FERATE, 0)
+
+            candidates = []
+            for written in range(17):
+                model = case.model.clone()
+                model.feed(before + header + cut[:written])
+                model.fe_reset()
+                model.feed(samples(after))
+                mark = len(model.out)
+                model.feed([start(24)])
+                candidates.append(model.out[mark:])
+            case.send(samples(after), model=False)
+            case.op(SENT)
+            case.op(CYCLES, 40)
+            case.begin()
+            case.send([start(24)], model=False)
+            case.end(candidates, flags=LIMIT | 1 << 8)
+
+    # between packets
+    # The last eight words written before the reset are samples whose top bits name no packet kind, so a stale entry
+    # taken as a header sets BADPKT. The pointers stand at 20 or 24, and fe_rst_n falls 0.8 to 12.5 ns after a
+    # core_clk edge.
+    for origin, count in ((48, 16), (52, 20)):
+        for point in range(8):
+            core_reset()
+            fill = [rng.choice([0x0, 0x6, 0x7, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF]) << 28 | rng.getrandbits(28)
+                    for _ in range(count)]
+            after = [rng.getrandbits(32) for _ in range(8)]
+            case.send(regs(SPTR, [528 - count]) + [start(origin)] + samples(fill))
+            case.op(SENT)
+            case.op(CYCLES, 40)
+            fe_reset(800 + 1_667 * point)
+            case.model.fe_reset()
+            case.begin()
+            case.send([start(56)] + samples(after))
+            case.end()
+    return case
+
+
 # STREAM HANDSHAKES
 
 def case_stream():
@@ -1562,9 +1666,9 @@ def case_slices8_rs():
     return case
 
 
-BUILDERS = [case_cmac, case_fft, case_viterbi, case_rs, case_workload, case_idle, case_resets, case_stream,
-            case_halt, case_config, case_conflict, case_symbols4k, case_slices8_viterbi, case_slices8_noiseless,
-            case_slices8_fft, case_slices8_rs]
+BUILDERS = [case_cmac, case_fft, case_viterbi, case_rs, case_workload, case_idle, case_resets, case_resets_late_copy,
+            case_stream, case_halt, case_config, case_conflict, case_symbols4k, case_slices8_viterbi,
+            case_slices8_noiseless, case_slices8_fft, case_slices8_rs]
 
 
 def main():
