@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salida_vdsp.toml
 JOBS ?= 8
 
-.PHONY: all ci function bench mutants early fourstate slices8 flow-tests scan-shift gated-share check-clock idle-power cases signoff handoff handoff-views clean
+.PHONY: all ci function bench mutants early fourstate slices8 resets-late-copy flow-tests scan-shift gated-share check-clock idle-power cases signoff handoff handoff-views clean
 
 all: place
 
@@ -22,6 +22,10 @@ fourstate:
 # The FFT, Viterbi and Reed-Solomon runs with the design at SLICES = 8, the smallest accepted size.
 slices8:
 	bash scripts/slices8.sh
+
+# Front-end resets with the core copy of fe_rst_n held one core_clk edge late.
+resets-late-copy:
+	bash scripts/resets_late_copy.sh
 
 # Tests of the flow's own report reading (tests/flow).
 flow-tests:
@@ -48,7 +52,7 @@ early: global-place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early -j $(JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: function ci-flow early check-floorplan fourstate slices8 flow-tests
+ci: function ci-flow early check-floorplan fourstate slices8 resets-late-copy flow-tests
 
 # SIGN-OFF
 # The command's run, then the project's own checks on the final layout; every one runs, and
