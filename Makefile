@@ -23,7 +23,7 @@ fourstate:
 slices8:
 	bash scripts/slices8.sh
 
-# Front-end resets with the core copy of fe_rst_n held one core_clk edge late.
+# The resets runs with the core copy of fe_rst_n held one core_clk edge late.
 resets-late-copy:
 	bash scripts/resets_late_copy.sh
 

@@ -12,16 +12,19 @@ module resets_late_copy_tb;
     @(posedge bench.core_clk);
     @(negedge bench.core_clk);
     release bench.dut.u_stream_in.u_fe_reset_core_sync.sync_stage1;
+  end
 
-    // the copy must assert exactly one edge late
+  // COPY ASSERTED EXACTLY ONE EDGE LATE
+  always @(negedge bench.fe_rst_n) begin
+    repeat (2) @(posedge bench.core_clk);
     @(negedge bench.core_clk);
     if (bench.fe_rst_n === 1'b0 && bench.dut.u_stream_in.fe_reset_core_n !== 1'b1) begin
-      $display("BENCH FAIL resets_late_copy: the core copy of fe_rst_n was not held at %0.1f ns", $realtime);
+      $display("BENCH FAIL %s: the core copy of fe_rst_n was not held at %0.1f ns", bench.test, $realtime);
       $finish;
     end
     @(negedge bench.core_clk);
     if (bench.fe_rst_n === 1'b0 && bench.dut.u_stream_in.fe_reset_core_n !== 1'b0) begin
-      $display("BENCH FAIL resets_late_copy: the core copy of fe_rst_n did not assert at %0.1f ns", $realtime);
+      $display("BENCH FAIL %s: the core copy of fe_rst_n did not assert at %0.1f ns", bench.test, $realtime);
       $finish;
     end
   end
