@@ -147,6 +147,9 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
    * - ``resets``
      - Both resets at 110 ns from the start state. Then ``fe_rst_n`` alone, ``core_rst_n`` alone and both together, each 16 times in the middle of a sample packet, with the assertion swept over 75 ns in 5 ns steps from the edge that took a word, so that it falls in every cycle of the word's way through the crossing. After each, the next packet is offered in the first cycle after release, and memory is read back: the words written must be a prefix of the cut packet, followed by the next packet. ``core_rst_n`` six times and ``fe_rst_n`` three times while results leave under back-pressure.
      - R6, S4
+   * - ``resets_late_copy``
+     - ``fe_rst_n`` alone, with the core copy asserted one ``core_clk`` cycle late. It falls 88 times in the middle of a sample packet that arrives with credit at one word every four ``fe_clk`` periods, from 1.25 to 108.75 ns after the edge that took a word in 2.5 ns steps, so that it also falls while the input buffer is empty with both pointers at 4 or at 8. After each, the next packet is offered in the first cycle after release, and a ``STAT`` and the memory read back must show a prefix of the cut packet followed by the next packet, with exactly those samples available. It falls 16 more times between packets, at eight phases of ``core_clk`` with the pointers at 4 or 8, after samples whose top bits name no packet kind, and the ``STAT`` that follows must not show ``BADPKT``.
+     - R6, S4
    * - ``stream``
      - Loads with ``fe_valid`` offered 35% and 50% of the time, and 512 ``MAC`` results under ``dm_ready`` at 30, 90, 5, 60, 15 and 100%. Two grants of 8191 give 8191 credit in all, so the last of 8192 samples waits in the input buffer until the next ``GRANT``. Then the bound on ``GRANT`` after a core reset: ``GRANT`` 8191, and ``GRANT`` 100 about 4,000 cycles later while 8,291 samples arrive at the port rate, which must add nothing, so 100 samples wait in the input buffer. The status words must read 8191 available samples after 45,000 cycles, 0 after ``WAIT`` 8191, 100 after a last ``GRANT`` 100, and 0 after ``WAIT`` 100, and the late samples are read back across the wrap of ``SPTR``. The first status word is read while samples still arrive, so only its sticky bits are compared. A count that saturates at 8191 loses the 100 samples, and the run ends at its watchdog in ``WAIT`` 100.
      - R7
@@ -167,6 +170,8 @@ Each run is one plusarg. The review identifiers are those of the Salida-VDSP des
      -
 
 The ``symbols4k`` schedule is a stand-in with the operation count of the interface specification, not a transform. Each of 12 stages is 1024 in-place ``CMAC`` butterflies with ``add`` and ``sub`` over the whole symbol, plus 8 slots at its end. After every third stage a reordering pass of 1024 ``MOVE`` operations on half rows exchanges neighbouring banks. The pass moves every half row once, in two loops over the 512 rows, and the ``LOOP`` slot between the loops keeps every two moves that are seven slots apart on opposite halves. From the end of ``WAIT`` to the first readout operation the model counts 16,523 slots, within the 16,600 cycles of the specification, and the readout takes 4,096.
+
+``resets_late_copy`` is not a run of the sign-off bench, which reaches nothing inside ``dut``. ``make resets-late-copy`` (``scripts/resets_late_copy.sh``, part of ``make ci``) builds the testbench unchanged in Icarus below ``tests/resets_late_copy_tb.sv`` and runs ``resets_late_copy`` and ``resets``, each of which must end with ``BENCH PASS``. That top forces the first stage of ``u_stream_in.u_fe_reset_core_sync`` high through the first ``core_clk`` edge after every fall of ``fe_rst_n``, so the copy takes the pin one edge after the write pointer's synchronizer has taken the cleared pointer, as a first stage that resolves late would. It fails the run unless the copy then asserts exactly one edge late. The script also fails on a missing tool, kit or case file, a compile error and a 600 s time-out, and its work folder is ``build/resets_late_copy`` (or ``RESETS_LATE_COPY_WORK``).
 
 Eight slices
 ------------
