@@ -119,4 +119,4 @@ These were found by reasoning and by unit benches after the reviews, and stay li
 - The front-end side may take a word for up to three ``fe_clk`` edges after ``core_rst_n`` falls, and discards it with the packet that the reset cuts off. The interface specification states this window.
 - Synthesis keeps 38 flip-flops that load nothing (for example the low four bits of each coefficient half in ``u_cmem.coef_data`` and parts of the SX control word), and the placer removes them. The RTL should drop these bits.
 
-A front-end reset whose core copy takes the pin one ``core_clk`` edge after the write pointer's synchronizer takes the cleared pointer cannot make the parser take a stale FIFO entry. The write pointer crosses through three stages, one more than the copy, so the copy's clear acts no later than the first pop that the cleared pointer allows (design specification, Clocks and resets). The bench run ``resets_late_copy`` holds the copy one edge late in mid-packet and between packets.
+A front-end reset whose core copy takes the pin one ``core_clk`` edge after the write pointer's synchronizer takes the cleared pointer cannot make the parser take a stale FIFO entry. The write pointer crosses through three stages, one more than the copy, so the copy's clear acts no later than the first pop that the cleared pointer allows (design specification, Clocks and resets). The run ``resets_late_copy`` (``make resets-late-copy``) holds the copy one edge late in mid-packet and between packets. A copy two edges late would still let one entry through, and the bound on the pin's path rules that out.
