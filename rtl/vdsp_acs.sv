@@ -1,5 +1,7 @@
 // Branch metrics and add-compare-select butterfly of one slice.
-module vdsp_acs #(
+module vdsp_acs
+  import vdsp_pkg::*;
+#(
   parameter int SLICES = 16,
   parameter int BUTTERFLY = 0
 ) (
@@ -24,6 +26,7 @@ module vdsp_acs #(
 );
 
   localparam logic [3:0] SLOT = 4'(BUTTERFLY);
+  localparam int BOUND = acs_bound(SLICES);
 
   // BRANCH METRICS
   logic [6:0] state_twice;  // t = 2j
@@ -32,10 +35,19 @@ module vdsp_acs #(
   logic [3:0] metric_m;
   logic [3:0] metric_n;
 
-  if (SLICES < 16) begin : g_quarter
-    assign state_twice = {1'b0, half, quarter, SLOT[2:0], 1'b0};
-  end else begin : g_half
+  if (BOUND == 16) begin : g_half
     assign state_twice = {1'b0, half, SLOT, 1'b0};
+  end else if (BOUND == 11) begin : g_third
+    // Butterfly 11p + s in part p = 2h + q, and part 3 is not used
+    always_comb begin
+      case ({half, quarter})
+        2'd0:    state_twice = 7'(2 * BUTTERFLY);
+        2'd1:    state_twice = 7'(2 * (BUTTERFLY + BOUND));
+        default: state_twice = 7'(2 * (BUTTERFLY + 2 * BOUND));
+      endcase
+    end
+  end else begin : g_quarter
+    assign state_twice = {1'b0, half, quarter, SLOT[2:0], 1'b0};
   end
 
   assign code0 = ^(generator0 & state_twice);

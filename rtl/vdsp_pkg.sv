@@ -46,6 +46,18 @@ package vdsp_pkg;
   localparam logic [7:0] REG_LOOP2 = 8'h08;
   localparam logic [7:0] REG_XPAT  = 8'h10;  // 0x10 to 0x17, two per pattern
 
+  // ACS BOUND
+  // Butterflies per ACS operation. A trellis step takes two operations at sixteen slices,
+  // three from 11 to 15 slices and four from 8 to 10.
+  function automatic int acs_bound(int slices);
+    if (slices >= 16)
+      return 16;
+    else if (slices >= 11)
+      return 11;
+    else
+      return 8;
+  endfunction
+
   // OPERATION CONTROL CARRIED DOWN THE PIPELINE
   typedef struct packed {
     logic       valid;

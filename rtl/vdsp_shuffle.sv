@@ -5,7 +5,7 @@ module vdsp_shuffle
   parameter int SLICES = 16
 ) (
   /* verilator lint_off UNUSEDSIGNAL */
-  // Only class, write-path mode and output word are read here
+  // Only class, write-path mode, output word and the ACS part are read here
   input  op_ctl_t           ctl_sx,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0][15:0] result,      // formatted result of slot t
@@ -14,13 +14,28 @@ module vdsp_shuffle
 );
 
   // RESULT WORDS
-  // Below sixteen slices ACS runs on slots 0-7, and a complex MAC group that is not complete
-  // takes the results of the group two lower.
+  // Below sixteen slices ACS runs on the slots below its bound, and the slots above take the
+  // decisions of the slot eight lower. A complex MAC group that is not complete takes the
+  // results of the group two lower.
+  localparam int BOUND = acs_bound(SLICES);
+
   logic [7:0][31:0] word;
   logic [31:0]      decisions;
 
   for (genvar slot = 0; slot < 16; slot++) begin : g_decision
-    assign decisions[2*slot +: 2] = result[(SLICES < 16) ? slot % 8 : slot][1:0];
+    localparam int SOURCE = (slot < BOUND) ? slot : slot - 8;
+
+    if (BOUND == 11) begin : g_third
+      // Part 3 and butterfly 32 of part 2 do no work, and their decisions are zero.
+      logic [1:0] part;  // 2h + q
+      logic       idle;
+
+      assign part = {ctl_sx.sub, ctl_sx.add};
+      assign idle = part == 2'd3 || (SOURCE + 2 * BOUND >= 32 && part == 2'd2);
+      assign decisions[2*slot +: 2] = idle ? 2'b00 : result[SOURCE][1:0];
+    end else begin : g_repeat
+      assign decisions[2*slot +: 2] = result[SOURCE][1:0];
+    end
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_word

@@ -17,7 +17,7 @@ module vdsp_slice
   input  logic [3:0]       shift,
   input  logic [14:0]      rounding,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Slices 8 and up of a smaller array have no butterfly
+  // Slices at or above the ACS bound of a smaller array have no butterfly
   input  logic [6:0]       generator0,
   input  logic [6:0]       generator1,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -47,7 +47,7 @@ module vdsp_slice
   localparam bit LEAD = (INDEX % 2) == 0;
   localparam bit UPPER_GROUP = INDEX >= 8;
   localparam bit COMPLEX = INDEX < 4 * (SLICES / 4);  // in a complete complex MAC
-  localparam bit TRELLIS = SLICES >= 16 || INDEX < 8;  // has a butterfly
+  localparam bit TRELLIS = INDEX < acs_bound(SLICES);  // has a butterfly
 
   // E1 DECODE
   logic e1_mac;
