@@ -296,7 +296,7 @@ Vector operations
      - step the coefficient pointer after this operation
    * - 0
      - ``add``
-     - ``CMAC``: add the addend lanes. ``ACS``: quarter, below sixteen slices only
+     - ``CMAC``: add the addend lanes. ``ACS``: q, below sixteen slices only
 
 Bits that a class does not use must be zero. The read address comes from the read address generator, which steps after every operation with a non-zero ``rmask``. The write address comes from the write address generator, which steps after every operation with a non-zero ``wmask``. Both are taken at issue. ``MAC`` and ``CMAC`` read the coefficient memory at the coefficient pointer ``CPTR``.
 
@@ -381,8 +381,8 @@ Every class has a bound B. The result of a slot t at or above B is the result of
      - 4 * floor(S/4)
      - floor(S/4) complex MACs
    * - ``ACS``
-     - 8
-     - 8 butterflies
+     - 8 from 8 to 10 slices, 11 from 11 to 15
+     - 8 butterflies from 8 to 10 slices, 32/3 from 11 to 15 (11, 11 and 10 in the three operations of a step)
 
 At S = 8 every class gives ``W[4..7] = W[0..3]``, and ``CMAC`` also gives ``W[2] = W[0]`` and ``W[3] = W[1]``. In straight mode bank 7 therefore receives ``W[3]``. A kernel that writes eight different words to a row at S = 8 uses two operations: one with lanes 0 to 7 in slices 0 to 7 and ``wmask`` 0x0F, and one with lanes 8 to 15 in slices 0 to 7 and ``wmask`` 0xF0.
 
@@ -390,27 +390,44 @@ At S = 8 every class gives ``W[4..7] = W[0..3]``, and ``CMAC`` also gives ``W[2]
   Complex MAC g exists only when its slots 4g to 4g+3 are all slices (4g + 3 < S). A slice at or above 4 * floor(S/4) leaves its accumulator unchanged on ``CMAC``. Only groups 2 and 3 negate their product with ``sub``, so below twelve slices ``sub`` has no effect and a kernel forms y - wx with a negated twiddle in the coefficient memory.
 
 ``ACS``
-  Bit 0 is the quarter q, and a step of the 64-state trellis takes four operations, (h, q) = (0, 0), (0, 1), (1, 0) and (1, 1) in this order, with h = ``sub``. Slice s < 8 runs butterfly ``j = 16h + 8q + s`` by the rules above, and slices 8 and up do no ACS work. Bit 2s of D is the decision of state j and bit 2s+1 that of state j + 32, bits 16 to 31 repeat bits 0 to 15, and ``W[k] = D`` for every k.
+  Bit 0 is q, and h = ``sub``. From 8 to 10 slices a step of the 64-state trellis takes four operations, (h, q) = (0, 0), (0, 1), (1, 0) and (1, 1) in this order, and slice s < 8 runs butterfly ``j = 16h + 8q + s``. From 11 to 15 slices a step takes three operations, the parts p = 2h + q = 0, 1 and 2, that is (0, 0), (0, 1) and (1, 0) in this order, and slice s < 11 runs butterfly ``j = 11p + s``. Butterfly 32 does not exist, so in part 2 slice 10 does no ACS work and its two decision bits are 0. Each butterfly follows the rules above, and slices at or above B do no ACS work. Bit 2s of D is the decision of state j and bit 2s+1 that of state j + 32 for a slot s below B, a slot t at or above B repeats the decisions of slot t - 8 by the rule above, and ``W[k] = D`` for every k.
 
-  The new metrics of a quarter are stored or held as the table shows. Metrics are held because a later quarter of the same step still reads the old ones. With ``clr`` set, the operation reads the initial metrics in place of the store, and with h = 0 the store's states 16 to 63 are also set to 32. A program sets ``clr`` on the (0, 0) quarter of its first step, and may set it on the other quarters of that step with the same result.
+  The new metrics of an operation are stored or held as the table shows. Metrics are held because a later operation of the same step still reads the old ones. With ``clr`` set, the operation reads the initial metrics in place of the store. From 8 to 10 slices an operation with h = 0 and ``clr`` also sets the store's states 16 to 63 to 32, and from 11 to 15 slices part 0 with ``clr`` sets states 22 to 63. A program sets ``clr`` on the first operation of its first step, and may set it on the other operations of that step with the same result. From 11 to 15 slices (h, q) = (1, 1) is not used. It changes no metric, holds nothing, and gives D = 0.
 
   .. list-table::
      :header-rows: 1
 
-     * - (h, q)
+     * - Slices
+       - (h, q)
        - States stored
        - States held
-     * - (0, 0)
+     * - 8 to 10
+       - (0, 0)
        - 0 to 7
        - 32 to 39
-     * - (0, 1)
+     * -
+       - (0, 1)
        - 8 to 15
        - 40 to 47
-     * - (1, 0)
+     * -
+       - (1, 0)
        - 16 to 23, and the held 32 to 47
        - 48 to 55
-     * - (1, 1)
+     * -
+       - (1, 1)
        - 24 to 31 and 56 to 63, and the held 48 to 55
+       -
+     * - 11 to 15
+       - (0, 0)
+       - 0 to 10
+       - 32 to 42
+     * -
+       - (0, 1)
+       - 11 to 21
+       - 43 to 53
+     * -
+       - (1, 0)
+       - 22 to 31 and 54 to 63, and the held 32 to 53
        -
 
 Control instructions

@@ -60,7 +60,7 @@ Units
      - ``vdsp_mac`` (12x12 multiply, 32-bit accumulate, rounding, saturation), ``vdsp_acs`` (radix-2 butterfly, 8-bit modulo metrics), ``vdsp_gfmul`` (GF(2^8) multiply)
    * - path metrics
      - ``vdsp_metrics``
-     - 64 x 8-bit metric store, 16 holding registers (24 below sixteen slices), fixed trellis wiring
+     - 64 x 8-bit metric store, 16 holding registers (22 from 11 to 15 slices, 24 from 8 to 10), fixed trellis wiring
    * - shuffle-exchange
      - ``vdsp_shuffle``
      - write-path modes of the SX stage, combinational into the write-data registers
@@ -76,7 +76,7 @@ Units
 
 Slices 4g to 4g+3 form complex MAC g. In E1 slice 4g compresses its partial products of ac with the negated ones of bd from slice 4g+1, and slice 4g+2 compresses ad with bc from slice 4g+3. The multiplier operands of slices 4g+2 and 4g+3 are therefore the lanes of slices 4g and 4g+1, and their lanes carry the addend. Each complex MAC keeps one accumulator for I and one for Q, each rounded and saturated once, and partner slices are placed side by side.
 
-A build with ``SLICES`` below 16 has slices 0 to ``SLICES`` - 1 only. The crossbar drives no operand register for an absent slot, and the array fills each absent slot's result with that of the slot eight lower, so every bank still receives a result. Slices 8 and up have no butterfly, and a slice outside a complete group of four takes no part in ``CMAC``. The shuffle-exchange stage takes the ``CMAC`` words of a missing group from the group two lower and the ``ACS`` decisions of slots 8 to 15 from slots 0 to 7. The interface specification gives the results. At 16 slices none of these generate branches is built.
+A build with ``SLICES`` below 16 has slices 0 to ``SLICES`` - 1 only. The crossbar drives no operand register for an absent slot, and the array fills each absent slot's result with that of the slot eight lower, so every bank still receives a result. Only slices below the ACS bound have a butterfly (slices 0 to 7 up to ten slices, 0 to 10 from 11 to 15), and a slice outside a complete group of four takes no part in ``CMAC``. The shuffle-exchange stage takes the ``CMAC`` words of a missing group from the group two lower and the ``ACS`` decisions of a slot at or above the bound from the slot eight lower. The interface specification gives the results. At 16 slices none of these generate branches is built.
 
 Pipeline
 --------
@@ -101,7 +101,7 @@ The read of an operation issued in slot 0 is sampled at the edge that ends cycle
 
 The fetch address drives the control store's pins two cycles before IS, and the word is in its read-data register during IS. The next fetch address depends only on the program counter and the loop registers, so loops cost no issue slots.
 
-The ACS loop is one cycle by architecture. Path-metric store, add, modulo compare, select and the fixed trellis wiring back to the store all lie in E2. The loop does not pass through the SRAMs, the bank crossbar or SX, because in back-to-back trellis operations SX carries the decision words of an earlier half-step. A 64-state step is two half-steps of 16 butterflies, and the first half-step's new metrics would overwrite metrics that the second still reads, for any split of the butterflies. The 16 holding registers keep them until the second half-step ends. Below sixteen slices a step is four quarter steps of eight butterflies on slices 0 to 7. The first two hold states 32 to 47 as before, and the third holds states 48 to 55 in a second set of eight registers, because the fourth still reads them.
+The ACS loop is one cycle by architecture. Path-metric store, add, modulo compare, select and the fixed trellis wiring back to the store all lie in E2. The loop does not pass through the SRAMs, the bank crossbar or SX, because in back-to-back trellis operations SX carries the decision words of an earlier half-step. A 64-state step is two half-steps of 16 butterflies, and the first half-step's new metrics would overwrite metrics that the second still reads, for any split of the butterflies. The 16 holding registers keep them until the second half-step ends. From 8 to 10 slices a step is four quarter steps of eight butterflies on slices 0 to 7. The first two hold states 32 to 47 as before, and the third holds states 48 to 55 in a second set of eight registers, because the fourth still reads them. From 11 to 15 slices a step is three operations of 11, 11 and 10 butterflies on slices 0 to 10. The first two hold states 32 to 42 and 43 to 53 in 22 registers, and the third stores them with its own new metrics.
 
 Memories
 --------
@@ -312,7 +312,7 @@ Budgets
    * - latency
      - 9 cycles, issue to write-back, conflict distance 7
    * - throughput
-     - per 1000 cycles at least 3,800 complex MACs, 15,200 butterflies and 15,200 GF(2^8) multiplies (95% of one operation per cycle)
+     - per 1000 cycles at least 3,800 complex MACs, 15,200 butterflies and 15,200 GF(2^8) multiplies (95% of one operation per cycle). Below sixteen slices the same 95% applies to the interface specification's work per operation, for example 10,133 butterflies from 11 to 15 slices
    * - idle
      - standard-cell power at most 15% of full load, at least 90% of flops gated
 
