@@ -128,7 +128,8 @@ class Vdsp:
         self.gf_k = [None] * SLICES
         self.metrics = [None] * 64
         self.held = [None] * 16
-        self.held_late = [None] * 8     # states 48 to 55 between the last two quarters below 16 slices
+        self.held_late = [None] * 8     # states 48 to 55 between the last two quarters at 8 to 10 slices
+        self.held_thirds = [None] * 22  # states 32 to 53 between the parts of a step at 11 to 15 slices
         self.pending = []       # (edge, bank, row, value)
         self.running = False
         self.waiting = False
@@ -474,7 +475,11 @@ class Vdsp:
         half, quarter = sub, add
         if self.slices == SLICES and quarter:
             raise ModelError("ACS quarter bit set with 16 slices")
-        width = SLICES if self.slices == SLICES else 8
+        thirds = 11 <= self.slices < SLICES
+        if thirds and half and quarter:
+            return [0] * 8
+        part = 2 * half + quarter
+        width = SLICES if self.slices == SLICES else 11 if thirds else 8
         g0 = self.registers[POLY] & 0x7F
         g1 = self.registers[POLY] >> 8 & 0x7F
         initial = [0] + [32] * 63
@@ -482,7 +487,9 @@ class Vdsp:
         decisions = 0
         new = {}
         for s in range(width):
-            j = 16 * half + 8 * quarter + s
+            j = 11 * part + s if thirds else 16 * half + 8 * quarter + s
+            if j >= 32:
+                continue
             if operand[s] is None:
                 raise ModelError("ACS soft symbols are not known")
             r0 = operand[s] & 7
@@ -502,14 +509,17 @@ class Vdsp:
                 choose = (second - first) % 256 >= 128
                 new[state] = second if choose else first
                 decisions |= int(choose) << bit
-        if half == 0 and clr:
-            for state in range(16, 64):
+        if clr and (part == 0 if thirds else half == 0):
+            for state in range(22 if thirds else 16, 64):
                 self.metrics[state] = 32
         if width == SLICES:
             self._store_half(new, half)
         else:
-            self._store_quarter(new, half, quarter)
-            decisions |= decisions << 16
+            if thirds:
+                self._store_thirds(new, part)
+            else:
+                self._store_quarter(new, half, quarter)
+            decisions = sum((decisions >> 2 * self._source(slot, width) & 3) << 2 * slot for slot in range(SLICES))
         return [decisions] * 8
 
     def _store_half(self, new, half):
@@ -538,6 +548,16 @@ class Vdsp:
             for state in range(56, 64):
                 self.metrics[state] = new[state]
             self._release(self.held_late, 48, "ACS quarter (1, 1) without a quarter (1, 0) before it")
+
+    def _store_thirds(self, new, part):
+        if part < 2:
+            for s in range(11):
+                self.metrics[11 * part + s] = new[11 * part + s]
+                self.held_thirds[11 * part + s] = new[32 + 11 * part + s]
+            return
+        for state in list(range(22, 32)) + list(range(54, 64)):
+            self.metrics[state] = new[state]
+        self._release(self.held_thirds, 32, "ACS part (1, 0) without parts (0, 0) and (0, 1) before it")
 
     def _release(self, held, first, message):
         if any(value is None for value in held):
