@@ -1666,9 +1666,167 @@ def case_slices8_rs():
     return case
 
 
+# THIRTEEN SLICES
+# These runs are built with the design at SLICES = 13 (make slices8), where ACS takes a trellis step in three
+# parts and slots 11 to 15 of its decision word repeat slots 3 to 7.
+
+PARTS = [(0, 0), (0, 1), (1, 0)]
+
+
+def thirds_traceback(decisions, steps):
+    """Survivor path from state 0, with three decision words a step in part order."""
+    for index, word in enumerate(decisions):
+        if word >> 22 != word >> 6 & 0x3FF or (index % 3 == 2 and word >> 20 & 3):
+            raise ModelError(f"decision word {index} ({word:08x}) breaks the thirds layout")
+    state = 0
+    bits = []
+    for step in reversed(range(steps)):
+        j = state & 31
+        top = state >> 5
+        word = decisions[3 * step + j // 11]
+        bits.append(top)
+        state = j << 1 | (word >> (2 * (j % 11) + top) & 1)
+    return bits[::-1]
+
+
+def survivor_metric(message, soft):
+    return sum((7 - r0 if c0 else r0) + (7 - r1 if c1 else r1)
+               for (c0, c1), (r0, r1) in zip(convolutional_encode(message), soft))
+
+
+def readback_thirteen(program, rows, label):
+    """Eight MOVE operations a row, each bank's word as W[0..3], banks 4 to 7 through pattern 1."""
+    program.loop(0, rows, label)
+    program.emit(move(rmask=0xFF, out=0), move(out=1), move(out=2), move(out=3))
+    program.emit(move(xp=1, out=0), move(xp=1, out=1), move(xp=1, out=2))
+    program.label(label)
+    program.emit(move(xp=1, out=3))
+
+
+def case_slices13_rate():
+    """1001 steps of one row each in a loop between two STAT words, the symbols in every lane of pattern 0."""
+    case = Case("slices13_rate", 35, timeout_us=400, slices=13)
+    rng = case.rng
+    case.boot()
+
+    # The rows wrap at 512, so the message repeats after 512 bits and ends both periods in six zeros.
+    period, steps = 512, 1001
+    message = [rng.getrandbits(1) for _ in range(period)]
+    for position in list(range(period - 6, period)) + list(range(steps - period - 6, steps - period)):
+        message[position] = 0
+    errors = {(20 + 61 * k, rng.getrandbits(1)) for k in range(8)}
+    soft = soft_symbols(convolutional_encode(message), errors, rng)
+    rows = []
+    for r0, r1 in soft:
+        lanes = [r0 | rng.randrange(32) << 3 | r1 << 8 | rng.randrange(32) << 11 for _ in range(16)]
+        rows.append([lanes[2 * bank + 1] << 16 | lanes[2 * bank] for bank in range(8)])
+    case.load_rows(0, rows)
+
+    program = Program(16)
+    program.emit(seta(READ, 0), stat())
+    for loop_pass in range(2):
+        if loop_pass == 1:
+            program.loop(0, steps - 1, "trellis")
+        for index, (half, quarter) in enumerate(PARTS):
+            if loop_pass == 1 and index == 2:
+                program.label("trellis")
+            program.emit(acs(half, quarter=quarter, rmask=0xFF if index == 0 else 0, out=7 - 2 * index,
+                             clr=int(loop_pass == 0 and index == 0)))
+    program.emit(stat(), halt())
+    case.send(case.install(program))
+
+    case.begin()
+    case.send([start(16)])
+    case.end()
+    out = [value for value, _ in case.model.out[case.mark:]]
+    decoded = thirds_traceback(out[1:-1], steps)
+    if decoded != [message[step % period] for step in range(steps)]:
+        raise ModelError(f"{case.name}: the traceback does not recover the message")
+    print(f"{case.name} {steps} steps decoded")
+
+    # both status words are in the figure, so the LOOP slot and one STAT count against the rate
+    case.op(FIGURE, ACS_RATE)
+    case.op(RATE_FIRST, 0)
+    case.op(RATE_LAST, len(out) - 1)
+    case.op(RATE_OPS, 32 * steps)
+    return case
+
+
+def thirds_program(program, base_row, steps, clear_all, unused, label):
+    """A trellis step is three ACS parts reading the step's lane, with an unused (1, 1) between parts 1 and 2
+    when unused is set, and every decision word is sent."""
+    order = PARTS[:2] + [(1, 1)] + PARTS[2:] if unused else PARTS
+    program.emit(seta(READ, base_row))
+    for loop_pass in range(2):
+        if loop_pass == 1:
+            program.loop(0, steps // 4 - 1, label)
+        for step in range(4):
+            for index, (half, quarter) in enumerate(order):
+                first = loop_pass == 0 and step == 0 and (index == 0 or clear_all)
+                if loop_pass == 1 and step == 3 and index == len(order) - 1:
+                    program.label(label)
+                program.emit(acs(half, quarter=quarter, rmask=0xF0 if step == 0 and index == 0 else 0, xp=step,
+                                 out=(3 * index + step) % 8, clr=int(first)))
+
+
+def case_slices13_viterbi():
+    case = Case("slices13_viterbi", 36, timeout_us=300, slices=13)
+    rng = case.rng
+    case.boot()
+    lanes = [9, 12, 14, 15]
+    decodes = []
+    for steps, base_row, clear_all, unused, errors in ((200, 0, True, False, 7), (100, 64, False, True, 3)):
+        message = [rng.getrandbits(1) for _ in range(steps - 6)] + [0] * 6
+        positions = {(10 + k * (steps - 20) // errors, rng.getrandbits(1)) for k in range(errors)}
+        soft = soft_symbols(convolutional_encode(message), positions, rng)
+        case.load_rows(base_row, symbol_rows(case, steps, lanes, soft))
+        decodes.append((steps, base_row, clear_all, unused, message, soft))
+    case.send(regs(XPAT, sum((pattern([lane] * 16) for lane in lanes), [])))
+
+    program = Program(16)
+    for index, (steps, base_row, clear_all, unused, _, _) in enumerate(decodes):
+        thirds_program(program, base_row, steps, clear_all, unused, f"trellis{index}")
+    program.emit(seta(WRITE, 200))
+    program.emit(*[acs(half, quarter=quarter, wmask=0xFF, xp=3) for half, quarter in PARTS], *[nop()] * 8, halt())
+    case.send(case.install(program))
+    case.begin()
+    case.op(DMREADY, 85)
+    case.send([start(16)])
+    case.end()
+    case.op(DMREADY, 100)
+
+    decisions = [value for value, _ in case.model.out[case.mark:]]
+    offset = 0
+    for steps, _, _, unused, message, soft in decodes:
+        words = decisions[offset:offset + (4 if unused else 3) * steps]
+        offset += len(words)
+        if unused:
+            if any(words[4 * step + 2] for step in range(steps)):
+                raise ModelError(f"{case.name}: an ACS (1, 1) gives a decision word")
+            words = [word for index, word in enumerate(words) if index % 4 != 2]
+        if thirds_traceback(words, steps) != message:
+            raise ModelError(f"{case.name}: the traceback does not recover the message")
+        print(f"{case.name} {steps} steps decoded, survivor metric {survivor_metric(message, soft)} before modulo 256")
+
+    # the last step's decision words from all eight banks
+    case.send(regs(XPAT, pattern(list(range(16))) + pattern(HIGH_LANES)))
+    program = Program(300)
+    program.emit(seta(READ, 200))
+    readback_thirteen(program, 3, "decisions")
+    program.emit(halt())
+    case.send(case.install(program))
+    case.begin()
+    case.send([start(300)])
+    case.end()
+    out = [value for value, _ in case.model.out[case.mark:]]
+    if any(len(set(out[8 * row:8 * row + 8])) != 1 for row in range(3)):
+        raise ModelError(f"{case.name}: a decision word differs between banks")
+    return case
+
+
 BUILDERS = [case_cmac, case_fft, case_viterbi, case_rs, case_workload, case_idle, case_resets, case_resets_late_copy,
             case_stream, case_halt, case_config, case_conflict, case_symbols4k, case_slices8_viterbi,
-            case_slices8_noiseless, case_slices8_fft, case_slices8_rs]
+            case_slices8_noiseless, case_slices8_fft, case_slices8_rs, case_slices13_rate, case_slices13_viterbi]
 
 
 def main():
