@@ -19,7 +19,8 @@ cases:
 fourstate:
 	bash scripts/fourstate.sh
 
-# The FFT, Viterbi and Reed-Solomon runs with the design at SLICES = 8, the smallest accepted size.
+# The FFT, Viterbi and Reed-Solomon runs with the design at SLICES = 8, the smallest accepted size, and the ACS
+# runs at SLICES = 13, where a trellis step takes three operations.
 slices8:
 	bash scripts/slices8.sh
 
