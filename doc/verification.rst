@@ -9,12 +9,12 @@ Reference model
 ``model/vdsp_model.py`` executes microcode at the operation level. It counts issue slots, so the read of an operation (at the edge that ends its cycle 1) and its write (at the edge that ends its cycle 8) fall on known edges. A read issued fewer than 7 slots after a write of the same bank gets the old word, one issued 7 slots after it meets the write on one edge (the lanes of that bank keep their last word and ``CONFLICT`` is set), and one issued 8 or more slots after it gets the new word. The model keeps:
 
 - the read-data register of each bank, which also feeds the lanes of banks that an operation does not read;
-- the accumulators, the metric store with its 16 holding registers, and the GF registers ``e`` and ``k``;
+- the accumulators, the metric store with its holding registers, and the GF registers ``e`` and ``k``;
 - both address generators, ``CPTR``, the credit and available counters, the sticky status bits and the three loop levels.
 
 Holds are not modelled, because they never change a result.
 
-The model takes the slice count (``Vdsp(slices=8)``, 16 by default, 8 to 16 accepted). Below 16 a slot at or above its class's boundary repeats the result, accumulator, GF registers and operand of the slot eight below it, a ``CMAC`` runs only its complete groups of four slices, and an ``ACS`` runs a quarter step on slices 0 to 7, with bit 0 of the word as the quarter and a second set of eight holding registers for states 48 to 55.
+The model takes the slice count (``Vdsp(slices=8)``, 16 by default, 8 to 16 accepted). Below 16 a slot at or above its class's boundary repeats the result, accumulator, GF registers and operand of the slot eight below it, a ``CMAC`` runs only its complete groups of four slices, and bit 0 of an ``ACS`` word selects a part of the trellis step. At 8 to 10 slices an ``ACS`` runs a quarter step on slices 0 to 7, with a second set of eight holding registers for states 48 to 55. At 11 to 15 it runs a third of a step on slices 0 to 10 in the order (0, 0), (0, 1), (1, 0), holds states 32 to 53 in 22 registers until the third part, and repeats slots 3 to 7 of its decision word in slots 11 to 15. There (1, 1) changes nothing and gives a decision word of 0.
 
 Words whose value is not known are carried as unknown: memory that was never written, accumulators before ``clr``, GF registers before ``GFLD``, and everything that a core reset leaves undefined. A result word that depends on one stops the generator. So does a bank conflict that the case did not ask for, a conflict, ``GRANT`` or ``WAIT`` within eight slots after a ``STAT`` (which reads the status seven cycles after its issue), and two programs that overlap in the control store.
 
@@ -173,10 +173,10 @@ The ``symbols4k`` schedule is a stand-in with the operation count of the interfa
 
 ``resets_late_copy`` is not a run of the sign-off bench, which reaches nothing inside ``dut``. ``make resets-late-copy`` (``scripts/resets_late_copy.sh``, part of ``make ci``) builds the testbench unchanged in Icarus below ``tests/resets_late_copy_tb.sv`` and runs ``resets_late_copy`` and ``resets``, each of which must end with ``BENCH PASS``. That top forces the first stage of ``u_stream_in.u_fe_reset_core_sync`` high through the first ``core_clk`` edge after every fall of ``fe_rst_n``, so the copy takes the pin one edge after the write pointer's synchronizer has taken the cleared pointer, as a first stage that resolves late would. It fails the run unless the copy then asserts exactly one edge late. The script also fails on a missing tool, kit or case file, a compile error and a 600 s time-out, and its work folder is ``build/resets_late_copy`` (or ``RESETS_LATE_COPY_WORK``).
 
-Eight slices
-------------
+Eight and thirteen slices
+-------------------------
 
-The statement of work accepts 8 to 16 slices, and the kernels must run at every accepted size. ``make slices8`` (``scripts/slices8.sh``, part of ``make ci``) builds the testbench unchanged in Icarus below ``tests/slices8_tb.sv``, a top that sets ``SLICES`` of ``dut`` to 8 by ``defparam`` and fails if it did not take. It then runs the four cases below, each of which must end with ``BENCH PASS``. The sign-off bench does not override the design's parameters, so these runs are not among its twelve. The script also fails on a missing tool or kit file, a compile error and a 900 s time-out, and its work folder is ``build/slices8`` (or ``SLICES8_WORK``). The generator writes these cases with the others.
+The statement of work accepts 8 to 16 slices, and the kernels must run at every accepted size. ``make slices8`` (``scripts/slices8.sh``, part of ``make ci``) builds the testbench unchanged in Icarus below ``tests/slices8_tb.sv``, a top that sets ``SLICES`` of ``dut`` to 8 by ``defparam`` and fails if it did not take, and once more below ``tests/slices13_tb.sv``, which sets it to 13. It then runs the six cases below, each of which must end with ``BENCH PASS``. The sign-off bench does not override the design's parameters, so these runs are not among its twelve. The script also fails on a missing tool or kit file, a compile error and a 900 s time-out, and its work folder is ``build/slices8`` (or ``SLICES8_WORK``). The generator writes these cases with the others.
 
 With eight slices an operation forms ``W[0..3]`` only and ``W[4..7]`` repeat them, so the runs reach lanes 8 to 15 through crossbar patterns (pattern 1 gives slices 0 to 7 the lanes of banks 4 to 7) and read banks 4 to 7 back through the same pattern. The FFT, Reed-Solomon and first Viterbi runs write bank 7, which receives ``W[3]`` in straight mode.
 
@@ -197,6 +197,21 @@ With eight slices an operation forms ``W[0..3]`` only and ``W[4..7]`` repeat the
 
 The generator's own checks were each seen to fail once on a bad input: conjugated twiddles put the spectrum 5058 away from the DFT, an encoder with ``G0`` and ``G1`` exchanged gives a traceback that misses the message, and a wrong product in the direct computation fails the syndromes. On an array that ties the results of the absent slices to zero, all four runs fail at an early word (``slices8_viterbi`` receives the decision word ``00001120`` where ``11201120`` is expected, and ``slices8_fft`` and ``slices8_rs`` receive zero words). On an array that repeats slot t - 8 and runs ``ACS`` in quarter steps, all four pass, in about 8 s with the compile (Icarus, one thread).
 
+From 11 to 15 slices an ``ACS`` step takes three operations instead of four, and the two runs below cover that schedule at 13. A step is 32 butterflies, so three operations a step give 10,667 butterflies per 1000 cycles. The script fails ``slices13_rate`` when its ``acs_per_kcycle`` figure is missing or below 10,133, which is 95% of that. No ``MAC``, ``CMAC`` or GF kernel runs at 13 slices, because the eight-slice kernels rely on ``W[4..7]`` repeating ``W[0..3]``, which does not hold there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``slices13_rate``
+     - ``POLY`` at its reset value, crossbar pattern 0 and one row a step, with the step's soft symbols in all 16 lanes and random bits around them. 1001 steps of three ``ACS`` parts, (0,0) reading the next row, (0,1) and (1,0), with ``clr`` on the first part of the first step and the other 1000 steps in a ``LOOP``, between two ``STAT`` words. Every decision word is sent, with ``dm_ready`` high. The rows wrap at 512, so the message repeats after 512 bits and six zeros end each period, and the generator's traceback from state 0 must recover all 1001 bits. The figure counts 32 butterflies a step over the cycles between the two status words, which include the ``LOOP`` slot and one ``STAT``.
+   * - ``slices13_viterbi``
+     - Two decodes of 200 and 100 steps with 7 and 3 strong bit errors, the symbols in lanes 9, 12, 14 and 15, over all four patterns, with ``dm_ready`` high 85% of the time. The first decode sets ``clr`` on all three parts of its first step, the second only on the first part, and the second also issues an unused (1,1) between parts (0,1) and (1,0) of every step, whose decision word must be 0. The generator checks that slots 11 to 15 of every decision word repeat slots 3 to 7 and that part (1,0) leaves slot 10 at 0, and traces back with three words a step. One more step writes its decision words to all eight banks of three rows, which are read back through patterns 0 and 1 as ``W[0..3]``.
+
+The generator's checks of these runs were each seen to fail once on a bad input: exchanged ``G0`` and ``G1`` miss the message in both runs, a model that runs quarters at 13 slices breaks the thirds layout, the first two parts in swapped order stop the generator, and a (1,1) with a non-zero word and a decision word that differs in one bank are each caught. On an array that runs ``ACS`` in quarters at every count below sixteen, ``slices13_rate`` fails at its first decision word (``aa54aa54`` where ``aa6aaa54`` is expected) and ``slices13_viterbi`` at its first (``11201120`` where ``11111120`` is expected). On that array a program of four quarters a step, 1001 steps in the same loop, gives every decision word right and ``acs_per_kcycle`` 7996.0, which the script fails.
+
 Figures
 -------
 
@@ -210,6 +225,9 @@ Figures
    * - ``cmac_per_kcycle``, ``acs_per_kcycle``, ``gfmul_per_kcycle``
      - ``workload``
      - Complex MACs (4 per ``CMAC``), butterflies (16 per ``ACS``) and multiplies (16 per ``GFMUL``) between the first and last operation of the kernel's loop, per 1000 ``core_clk`` cycles between their result words at the port, with ``dm_ready`` high. The two ``ACS`` operations with ``clr`` stand before the ``LOOP`` instruction and are left out.
+   * - ``acs_per_kcycle``
+     - ``slices13_rate``
+     - Butterflies (32 a trellis step) per 1000 ``core_clk`` cycles between the arrival of the two status words at the port, at 13 slices.
    * - ``op_latency_cycles``
      - ``workload``
      - A ``MOVE`` writes a word, and a ``MOVE`` issued 5 to 10 slots later reads it back. The figure is the smallest distance at which the read sees the new word, plus one. The expected values are old at 5 and 6, stale at 7 and new from 8, so the figure is 9.
