@@ -210,7 +210,7 @@ From 11 to 15 slices an ``ACS`` step takes three operations instead of four, and
    * - ``slices13_viterbi``
      - Two decodes of 200 and 100 steps with 7 and 3 strong bit errors, the symbols in lanes 9, 12, 14 and 15, over all four patterns, with ``dm_ready`` high 85% of the time. The first decode sets ``clr`` on all three parts of its first step, the second only on the first part, and the second also issues an unused (1,1) between parts (0,1) and (1,0) of every step, whose decision word must be 0. The generator checks that slots 11 to 15 of every decision word repeat slots 3 to 7 and that part (1,0) leaves slot 10 at 0, and traces back with three words a step. One more step writes its decision words to all eight banks of three rows, which are read back through patterns 0 and 1 as ``W[0..3]``.
 
-The generator's checks of these runs were each seen to fail once on a bad input: exchanged ``G0`` and ``G1`` miss the message in both runs, a model that runs quarters at 13 slices breaks the thirds layout, the first two parts in swapped order stop the generator, and a (1,1) with a non-zero word and a decision word that differs in one bank are each caught. On an array that runs ``ACS`` in quarters at every count below sixteen, ``slices13_rate`` fails at its first decision word (``aa54aa54`` where ``aa6aaa54`` is expected) and ``slices13_viterbi`` at its first (``11201120`` where ``11111120`` is expected). On that array a program of four quarters a step, 1001 steps in the same loop, gives every decision word right and ``acs_per_kcycle`` 7996.0, which the script fails.
+The generator's checks of these runs were each seen to fail once on a bad input: exchanged ``G0`` and ``G1`` miss the message in both runs, a model that runs quarters at 13 slices breaks the thirds layout, the first two parts in swapped order stop the generator, and a (1,1) with a non-zero word and a decision word that differs in one bank are each caught. On an array that runs ``ACS`` in quarters at every count below sixteen, ``slices13_rate`` fails at its first decision word (``aa54aa54`` where ``aa6aaa54`` is expected) and ``slices13_viterbi`` at its first (``11201120`` where ``11111120`` is expected). On that array a program of four quarters a step, 1001 steps in the same loop, gives every decision word right and ``acs_per_kcycle`` 7996.0, which the script fails. On the array of this revision, which runs the thirds schedule from 11 to 15 slices, both runs pass, ``slices13_rate`` with ``acs_per_kcycle`` 10659.6 (32,032 butterflies in 3,005 cycles), and the six runs take about 11 s with the two compiles (Icarus, one thread).
 
 Figures
 -------
