@@ -247,9 +247,9 @@ Figures
 Mutants
 -------
 
-The mutant check of ``signoff`` draws its mutants from the RTL and counts one as caught when some run fails or hangs. The survivors below cannot be caught at the ports, and we list them with the reason. The first two come from the default draw, the third from ``--seed 2``.
+The mutant check of ``signoff`` draws its mutants from the RTL and counts one as caught when some run fails or hangs. The survivors below cannot be caught at the ports, and we list them with the reason. On this revision the default draw leaves the second and ``--seed 2`` the third. The first was left by the default draw of an earlier revision, whose write-pointer synchronizer had two stages, and its reason holds for three.
 
-On this revision ``signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`` catches 29 of 30 mutants over all modules and 19 of 20 in control logic. With ``--seed 2`` it catches 30 of 30 (two set aside by rule and redrawn) and 19 of 20. The twelve runs take about 6 s one after another on a Verilator build.
+On this revision ``signoff run signoff/salida_vdsp.toml --only lock,design,bench,coverage,mutants`` catches 30 of 30 mutants over all modules and 19 of 20 in control logic (CI run T35). With ``--seed 2`` it catches 30 of 30 (three set aside by rule and redrawn) and 19 of 20. The twelve runs take about 6 s one after another on a Verilator build.
 
 .. list-table::
    :header-rows: 1
