@@ -15,7 +15,7 @@ What changed
 
 The RTL (4fad6ff) gives ``vdsp_sync`` a ``STAGES`` parameter and the write-pointer synchronizer three stages. The cleared pointer then reaches ``rd_valid`` no earlier than the edge at which a late copy's clear acts, and the clear wins over the pop. The design specification (Clocks and resets) gives the timing argument. With it, the same run passes (104 sections).
 
-The layout was built from a netlist with two stages, so ``flow/eco_sync.tcl`` adds the third on the ECO fix stage's routed database. For each bit the second stage keeps its place and wires and is renamed ``sync_stage2`` as synthesis names it, and a new flop of its master, named ``q`` as synthesis names the third stage, takes over its output net. The new flop is legalized beside it with every other cell locked, on the same clock leaf, reset and scan-enable nets, and follows it in its scan chain. Only the touched nets are routed again. The stage writes the scan chain report of its result (``5_2_synced_scan_chains.txt``), which the sign-off target's scan shift reads. On a database that already has three stages it passes the database through, which it did on its own output. The session's lines::
+The layout was built from a netlist with two stages, so ``flow/eco_sync.tcl`` adds the third on the ECO fix stage's routed database. For each bit the second stage keeps its place and wires and is renamed ``sync_stage2`` as synthesis names it, and a new flop of its master, named ``q`` as synthesis names the third stage, takes over its output net. The new flop is legalized beside it with every other cell locked, on the same clock leaf, reset and scan-enable nets, and follows it in its scan chain. Only the touched nets are routed again. The stage writes the scan chain report of its result (``5_2_synced_scan_chains.txt``), which the sign-off target's scan shift reads. On a database that already has three stages it passes the database through, which it did on the result of its first complete run (the last line below, a session of its own). The session's lines::
 
     [INFO FLW-1005] ECO sync: u_stream_in/u_fifo/u_write_gray_sync.q\[3\]$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_4) after u_stream_in/u_fifo/u_write_gray_sync.sync_stage2\[3\]$_DFF_PN0_, on clock net clock_leaf_537_clock; it drives 6 pins of u_stream_in/u_fifo/u_write_gray_sync.q\[3\].
     [INFO FLW-1007] ECO sync: u_stream_in/u_fifo/u_write_gray_sync.q\[0\]$_DFF_PN0_ placed at (370.76, 1229.44) um.
@@ -25,7 +25,7 @@ The layout was built from a netlist with two stages, so ``flow/eco_sync.tcl`` ad
 
 The close stage then came out as in P19: the output budgets moved by 0.041 ns, scan_out[2]'s nets went to met3 and met4, three timing buffers were taken out, and one clock repair round routed one net with 0 segments left below met3.
 
-Two earlier attempts did not reach the close stage. The first stopped at its own check (FLW-1006, the chain report named 0 of the 4 second stages), because it read the report's lines as Tcl lists, which drop the names' backslashes. The second (cf631ba) reached a routed result, but its pass-through branch ended in a ``return`` outside a procedure, so it was rerun with 4475ede before the close stage used its result.
+Two earlier attempts did not reach the close stage. The first stopped at its own check (FLW-1006, the chain report named 0 of the 4 second stages), because it read the report's lines as Tcl lists, which drop the names' backslashes. The second (cf631ba) reached a routed result, but its pass-through branch ended in a ``return`` outside a procedure. The close stage had started on that result and was stopped in its extraction, and the stage ran again with 4475ede, which changes only that branch.
 
 The synthesized netlist that sign-off reads (``1_2_yosys.v``) was written again from the RTL of the sign-off commit. Its synchronizer has three stages, so ``equiv`` compares it with the ECO's result.
 
