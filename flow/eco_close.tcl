@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] eco_route_procs.tcl]
 # with every cell that drives a clock net and every hold, port and antenna cell held. Sizing alone left the gate at -0.047 ns behind two buf_2 timing buffers that drive one pin
 # each, so the timing buffers of earlier repairs (place and rebuffer cells) with a single load on a
 # path still short are then taken out. repair_timing's own buffer removal
-# crashed here (signal 11). Only the nets that these edits touch are routed again. A register
+# crashed here (signal 11). Macro outputs over their capacitance limit get a buffer before and
+# after these edits. Only the nets that these edits touch are routed again. A register
 # sized on a mixed clock net moves that net's pin, so the clock repair rounds follow, and then
 # fill; the final stage extracts the result.
 foreach corner {slow fast} {
@@ -112,23 +113,117 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CAPACITANCE
+# A macro output is held to its Liberty limit less a margin for the nets routed again, and a pin
+# over it gets a buffer beside it that drives its whole net. This runs before the sizing and again
+# after the buffer removal, since both change the loads that such a pin sees. Other drivers keep
+# the earlier stages' repair; the scan-input delay chains among them are held. After insert_buffer
+# the macro pin keeps its old net's extracted load in the timer, so a pin that already drives a
+# capacitance buffer alone is passed over.
+set cap_margin 0.10
+set cap_buffer sky130_fd_sc_hd__buf_4
+set cap_limits {}
+set lib_file [open $::env(ADDITIONAL_LIBS)]
+foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $lib_file]] {
+    lappend cap_limits $value
+}
+close $lib_file
+if {![llength $cap_limits]} { utl::error FLW 962 "ECO close: the SRAM's Liberty view has no max_capacitance." }
+set macro_cap_limit [tcl::mathfunc::min {*}$cap_limits]
+set macro_outputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend macro_outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+set_max_capacitance [expr {$macro_cap_limit * (1.0 - $cap_margin)}] $macro_outputs
+set ::close_count 0
+proc close_capacitance {block cell label} {
+    sta::with_output_to_variable text { report_check_types -max_capacitance -violators -verbose }
+    set nets [dict create]
+    foreach {match pin_name limit load} [regexp -all -inline {Pin (\S+) [\^v](?: \(corner \S+\))?\s+max capacitance\s+([\d.]+)\s+capacitance\s+([\d.]+)} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} { lappend loads [[$other getInst] getName] }
+        }
+        if {[llength $loads] == 1 && [string match capacitance_buffer_* [file tail [lindex $loads 0]]]} continue
+        dict set nets [$net getName] [list $pin_name $load $limit]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    dict for {name found} $nets {
+        lassign $found pin_name load limit
+        set driver [sta::sta_to_db_pin [get_pins $pin_name]]
+        lassign [$driver getAvgXY] placed x y
+        if {!$placed} {
+            set box [[$driver getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        set buffer "capacitance_buffer_$::close_count"
+        incr ::close_count
+        if {[catch {insert_buffer -net $name -buffer_cell $cell -buffer_name $buffer -net_name ${buffer}_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]} message]} {
+            utl::warn FLW 965 "ECO close, $label: $pin_name drives $load pF (limit $limit pF), and its net $name takes no buffer: $message"
+            continue
+        }
+        incr added
+        utl::info FLW 963 "ECO close, $label: $pin_name drives $load pF (limit $limit pF); a $cell takes its net $name."
+    }
+    return $added
+}
+
 # SIZING
 global_route -start_incremental
 lassign [eco_snapshot $block] cell_before net_before
+set cap_buffers [close_capacitance $block $cap_buffer "before sizing"]
+foreach inst [$block getInsts] {
+    if {[string match capacitance_buffer_* [file tail [$inst getName]]]} { lappend held [get_cells [$inst getName]] }
+}
 set_dont_touch $held
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 unset_dont_touch $held
 
-# PORT PATHS
+# SHORT PATHS
 # The signal nets of an output-port path still short after sizing are routed again on met3 and
 # met4. In run P18 the five nets from u_bank0's skid_q[4] to scan_out[2] ran 1,942 um on met1
 # and 882 um on met2 of 3,460 um, and the path missed by 0.007 ns at ss. A read register cannot
 # move toward its loads instead, since it must stay within 100 um of the macro's dout0 (moved,
 # skid_q[4] stood 260 um from it), and a buf_8 in front of its loads cost more than it saved
-# (scan_out[2] at -0.054 ns in a trial).
+# (scan_out[2] at -0.054 ns in a trial). A register or clock-gate path still short gets the same
+# for its nets whose pins lie more than 40 um apart, where a register or macro launches it and the
+# net has at most eight loads (the scan enable's tree stays as it is).
 set port_margin 0.05 ;# ns, as the sizing's setup margin
+set long_net 40 ;# um
+proc close_net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 set port_net_names {}
-foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max $port_margin -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $port_margin -group_path_count 100 -endpoint_path_count 1] {
+    set to_port [expr {[get_property [get_property $path endpoint] is_port]}]
+    if {!$to_port && [get_property [get_property $path startpoint] is_port]} continue
     # The first point is the launching register's clock pin.
     set names {}
     foreach point [lrange [get_property $path points] 1 end] {
@@ -138,6 +233,7 @@ foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max $po
         if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
         set name [$db_net getName]
         if {$name in $port_net_names} continue
+        if {!$to_port && ([llength [$db_net getITerms]] > 9 || [close_net_span $db_net] <= $long_net * $dbu)} continue
         lappend port_net_names $name
         lappend names $name
     }
@@ -146,8 +242,8 @@ foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max $po
 
 # TIMING BUFFERS
 # Only a buffer whose one load lies near it is taken out, because the merged net has no
-# extracted parasitics until the final stage, and only on paths that still miss, because a
-# shorter path can lose hold.
+# extracted parasitics until the final stage, and only on paths within the sizing's margin,
+# because a shorter path can lose hold.
 set short_wire 20 ;# um
 proc fix_xy_of {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -158,7 +254,7 @@ proc fix_xy_of {iterm} {
     return [list $x $y]
 }
 set removed {}
-foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $port_margin -group_path_count 100 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
@@ -200,7 +296,9 @@ foreach name $removed {
         utl::error FLW 948 "ECO close: timing buffer $name is still in the design after it was taken out."
     }
 }
-utl::info FLW 949 "ECO close: [llength $removed] single-load timing buffers taken out on paths that still miss: $removed."
+utl::info FLW 949 "ECO close: [llength $removed] single-load timing buffers taken out on paths within the margin: $removed."
+incr cap_buffers [close_capacitance $block $cap_buffer "after the edits"]
+utl::info FLW 964 "ECO close: $cap_buffers capacitance buffers, macro outputs held to [format %.4f [expr {$macro_cap_limit * (1.0 - $cap_margin)}]] pF."
 report_worst_slack -max
 
 # REROUTE
@@ -234,7 +332,7 @@ foreach name $port_net_names {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set port_lifted [lift_clock_guides $block $port_nets]
-utl::info FLW 961 "ECO close: $port_lifted guides of [llength $port_nets] port-path nets moved to met3 and met4."
+utl::info FLW 961 "ECO close: $port_lifted guides of [llength $port_nets] nets of short paths moved to met3 and met4."
 utl::info FLW 946 "ECO close: [llength $held] cells held; $changed cells resized, removed or moved, [llength $touched] nets routed again, $lifted guides of [llength $clock_touched] non-leaf clock nets moved to met3 and met4 for the clock repair rounds that follow."
 route_eco $block $route_args
 diode_rounds $block 2 $clock_names $route_args "ECO close"
