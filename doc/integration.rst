@@ -49,7 +49,7 @@ The west and east pins are on met3, on the three tracks of each row that the chi
 
 - All outputs come from registers at the pins, and all inputs except ``dm_ready`` go straight into registers at the pins.
 - ``dm_ready`` acts in the cycle in which it is presented. It drives the load enable of the 33 output registers and the result FIFO's pop directly, and must reach the pin within 5.3 ns of the clock edge.
-- The ``dm_*`` budget counts from the mean ``core_clk`` arrival at the block's registers. The chip must clock the demapper's port registers at that arrival, which runs P18, P19 and P20 measure at 4.145 ns at ss and 1.461 ns at ff from the ``core_clk`` pin (``scripts/check_clock_tree.tcl`` on the final layout, sign-off's extraction rules).
+- The ``dm_*`` budget counts from the mean ``core_clk`` arrival at the block's registers. The chip must clock the demapper's port registers at that arrival, which run P21 measures at 4.209 ns at ss and 1.491 ns at ff from the ``core_clk`` pin (``scripts/check_clock_tree.tcl`` on the final layout, sign-off's extraction rules).
 - The ``fe_*`` budget counts from ``fe_clk`` at the block pin. The front end's 13 ns covers its launch, the route and its clock offset to that pin.
 - ``scan_en`` and ``test_mode`` must be low in functional mode. In shift both clocks run at 20 MHz with both pins high.
 
@@ -61,7 +61,7 @@ In 4K mode one symbol fills all eight banks, and the block takes no samples whil
 Clocks and resets
 -----------------
 
-- ``core_clk`` is 75 MHz and is shared with the demapper. On the final layouts of runs P18, P19 and P20 its sinks arrive between 4.125 and 4.815 ns after the pin at ss (skew 0.691 ns), with a mean of 4.145 ns at the registers, and the mean is 1.461 ns at ff. The statement of work's 3.5 ns insertion target is missed, and the chip must budget the measured figures.
+- ``core_clk`` is 75 MHz and is shared with the demapper. On the final layout of run P21 its sinks arrive between 4.194 and 4.903 ns after the pin at ss (skew 0.709 ns), with a mean of 4.209 ns at the registers, and the mean is 1.491 ns at ff. The statement of work's 3.5 ns insertion target and 0.7 ns skew target are missed, and the chip must budget the measured figures.
 - ``fe_clk`` is 36.57 MHz and needs no relation to ``core_clk``. The block synchronizes everything that crosses between them.
 - Both resets are asserted low and may be asserted at any time, alone or together, with no sequencing. The minimum low time of each is 110 ns. Release is synchronized inside the block, and the chip needs no reset synchronizer for the block.
 - ``fe_ready`` is low while either side is in reset, and ``dm_valid`` is low while the core is in reset and in the first cycle after it.
@@ -97,7 +97,7 @@ The supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps on the west 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` once ``make final`` has built it, and ``make handoff-views`` does the same on a results folder given by ``HANDOFF_RESULTS``. The views are build outputs and are not committed. The figures in this section come from views written from copies of run P18's final files (``runs/handoff1.rst``). Run P19 changes only the five nets of the scan_out[2] path, and run P20 adds four flip-flops and routes twelve nets again. ``make handoff-views`` on the final layout of each passed the same check, all 16 items (``runs/pass19.rst``, ``runs/pass20.rst``).
+``make handoff`` writes the views of the final layout into ``build/handoff`` once ``make final`` has built it, and ``make handoff-views`` does the same on a results folder given by ``HANDOFF_RESULTS``. The views are build outputs and are not committed. The figures in this section come from views written from copies of run P18's final files (``runs/handoff1.rst``). Run P21 rebuilds every stage from synthesis, so its layout differs from P18's throughout. ``make handoff-views`` on its final layout passed the same check, all 16 items (``runs/pass21.rst``), and the figures below were not read again from its views.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ The SDC puts a ``buf_2`` at every input. Its delay would enter the clock latency
    * - ``scan_en``, ``test_mode``
      - none
 
-From the ``core_clk`` pin the sinks arrive 3.513 to 4.171 ns later at ss and 1.222 to 1.480 ns later at ff (rising edge), with neither derate nor driver. The figures in Clocks and resets above (4.125 to 4.815 ns at ss) include the 5% late derate and the ``buf_2`` at the pin.
+From the ``core_clk`` pin the sinks arrive 3.513 to 4.171 ns later at ss and 1.222 to 1.480 ns later at ff (rising edge), with neither derate nor driver. Run P18's own clock check read 4.125 to 4.815 ns at ss on the same layout, with the 5% late derate and the ``buf_2`` at the pin.
 
 The models cannot express the following:
 

@@ -588,8 +588,30 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - not routed
      - not read
      - not read
+   * - P21
+     - a96dfb1 (RTL, synthesis to ECO sync); 2db34b6 (ECO close and final stages)
+     - GDS and a whole sign-off run: SIGNOFF FAIL at 2db34b6 (28 passed; failed: slack, -0.051 ns at ss; open: the two pending clock-layer faults)
+     - -0.051 (sign-off, extracted)
+     - -0.068
+     - +0.045 (func and shift, ff)
+     - 0
+     - 0 router markers; DRC and LVS clean; 1,263 non-leaf clock segments below met3 beyond 0.865 um of their pins
+     - 95,458 synthesized (sign-off), 0.8293 mm2 after routing
+     - 45.1% placed, 46.4% final
+   * - T37
+     - 2db34b6
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - not read
+     - not read
 
-Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst``, ``pass5.rst``, ``pass6.rst``, ``pass7.rst``, ``pass8.rst``, ``pass9.rst``, ``pass10.rst``, ``pass11.rst``, ``pass12.rst``, ``pass13.rst``, ``pass14.rst``, ``pass15.rst``, ``pass16.rst``, ``pass17.rst``, ``pass18.rst``, ``handoff1.rst``, ``pass19.rst`` and ``pass20.rst``.
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst``, ``pass5.rst``, ``pass6.rst``, ``pass7.rst``, ``pass8.rst``, ``pass9.rst``, ``pass10.rst``, ``pass11.rst``, ``pass12.rst``, ``pass13.rst``, ``pass14.rst``, ``pass15.rst``, ``pass16.rst``, ``pass17.rst``, ``pass18.rst``, ``handoff1.rst``, ``pass19.rst``, ``pass20.rst`` and ``pass21.rst``.
+
+P21 rebuilds every stage from synthesis with the RTL and flow of a96dfb1 through the ECO sync stage, which passes the database through, and runs the ECO close and final stages of 2db34b6, which hold the SRAM outputs to their capacitance limit and widen the close stage's setup repair (``pass21.rst``). Its layout is the one the README's figures come from. The same rebuild with the close stage of a96dfb1 had failed on a capacitance pin, a setup miss of 0.028 ns and the recorded excepted endpoints. P21's whole sign-off run closes the capacitance and records the new figures, and the setup miss remains at 0.051 ns. T37 is ``.ci/run`` on a clean clone of 2db34b6 with an empty HOME, run at low priority beside P21's ECO stages, which passed in 50 minutes; the commits after it change only the records, the README, the integration notes and the pending list.
 
 P20 adds the third stage of the input FIFO's write-pointer synchronizer to P18's ECO fix result in the ECO sync stage of 4475ede, and runs the ECO close and final stages after it (``pass20.rst``). Its layout is the one the README's figures come from. Its first whole sign-off run, at db5bc79, failed only on the idle-gates fault, whose clean run read the placed database from before the ECO; 9672fc0 builds that fault on the final database. T35 is ``.ci/run`` on a clean clone of db5bc79 with an empty HOME, run at low priority beside P20's first sign-off run, which passed in 43 minutes. T36 is the same on 276999b, run beside the second sign-off run, which passed in 38 minutes; the commits after it change only the records and the README.
 
