@@ -67,7 +67,7 @@ signoff: final
 	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_RESULTS)/6_final_fast.spef CLOCK_CORNER=fast CLOCK_ROUTED=1 openroad -no_init -exit -threads $(JOBS) scripts/check_clock_tree.tcl || status=1; \
 	RESET_DB=$(FINAL_DB) RESET_SPEF=$(FLOW_RESULTS)/6_final_slow.spef RESET_CORNER=slow openroad -no_init -exit -threads $(JOBS) scripts/reset_paths.tcl || status=1; \
 	RESET_DB=$(FINAL_DB) RESET_SPEF=$(FLOW_RESULTS)/6_final_fast.spef RESET_CORNER=fast openroad -no_init -exit -threads $(JOBS) scripts/reset_paths.tcl || status=1; \
-	bash scripts/scan_shift.sh $(FINAL_DB) $(FLOW_REPORTS)/5_2_synced_scan_chains.txt || status=1; \
+	bash scripts/scan_shift.sh $(FINAL_DB) $(FLOW_REPORTS)/3_scan_chains.txt || status=1; \
 	bash scripts/idle_power.sh $(FINAL_DB) $(FLOW_RESULTS)/6_final.spef || status=1; \
 	python3 scripts/gated_share.py $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	bash scripts/fourstate.sh || status=1; \

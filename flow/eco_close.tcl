@@ -2,18 +2,22 @@ source [file join [file dirname [info script]] eco_session.tcl]
 source [file join [file dirname [info script]] eco_route_procs.tcl]
 
 # SETUP CLOSURE
-# A last setup repair on the synchronizer stage's routed result, read on its own extraction, before
-# fill. The fix stage sizes for setup before its hold cells, pads and repeaters are routed, and
-# holds its slew repeaters; in run P18 its result missed setup at ss on scan_out[2] (-0.17 ns, a
-# skid register of u_bank0 driving a slew repeater chain to the east edge) and on the enable of
-# a loop counter's clock gate (-0.04 ns, from the control store's dout0). Cells are sized first,
-# with every cell that drives a clock net and every hold, port and antenna cell held. Sizing alone left the gate at -0.047 ns behind two buf_2 timing buffers that drive one pin
-# each, so the timing buffers of earlier repairs (place and rebuffer cells) with a single load on a
-# path still short are then taken out. repair_timing's own buffer removal
-# crashed here (signal 11). Macro outputs over their capacitance limit get a buffer before and
-# after these edits. Only the nets that these edits touch are routed again. A register
-# sized on a mixed clock net moves that net's pin, so the clock repair rounds follow, and then
-# fill; the final stage extracts the result.
+# The last repair on the ECO fix stage's routed result, before fill. It runs in rounds, each in a
+# session of its own on a fresh extraction of the round before (ECO_ROUND 1 to 5), since the
+# timer counts the nets that an edit touches without their extracted wire: the decisions of a
+# round are judged again only on the next round's extraction. A round makes, where its
+# extraction shows the need:
+# - macro clk0 buffers made stronger where the read registers keep their lead (MACRO CLOCK LEAD);
+# - a buffer beside each macro output over its capacitance limit (CAPACITANCE);
+# - four-input OR and NOR gates on half-cycle read paths built from two-input gates (WIDE GATES);
+# - sizing for setup, with every cell that drives a clock net and every hold, port and antenna
+#   cell held (SIZING);
+# - met3 and met4 for the long nets of paths still short (SHORT PATHS), and single-load timing
+#   buffers taken out on them (TIMING BUFFERS).
+# Only the nets that these edits touch are routed again, and a round that changes nothing writes
+# its input as it is. The check round (ECO_ROUND check) runs after the clock repair rounds, on
+# their routed result extracted: it edits nothing, and reports setup at ss and hold, the macro
+# outputs' capacitance and the clk0 arrivals, with a warning for each miss.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_$corner.spef
 }
@@ -182,10 +186,277 @@ proc close_capacitance {block cell label} {
     return $added
 }
 
+# MACRO CLOCK LEAD
+# A macro launches its read data at the falling edge of clk0, so each half-cycle read path gains
+# what its macro's clk0 is made earlier, and the latest clk0 pins set the insertion delay. The
+# clk0 pin must still come after its read-data and skid registers, whose data the macro drives
+# unknown just after its rising clk0 (the project's clock check asks 0.05 ns at each corner).
+# Each macro's clk0 buffer is tried stronger, the strongest size first, and the first size is
+# kept that leaves those registers a lead of 0.1 ns at ss (late arrivals) and 0.055 ns at ff
+# (early arrivals, which give about 0.9 of the lead that the check reads), keeps the clk0 slew
+# within 0.6 ns at ss, and keeps the setup slack of the macro's inputs at 0.05 ns or at its
+# value before, if that was less. The buffer's two nets are given the wire capacitance of their
+# pins' distance at 0.25 fF/um, since a resized cell's nets lose their extracted wire in the timer.
+set lead_want {0.1 0.055} ;# ns: at ss from late arrivals, at ff from early ones
+set lead_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set lead_slew 0.6 ;# ns at ss
+set lead_room 0.05 ;# ns
+set lead_wire_cap 0.00025 ;# pF/um
+
+proc close_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return [list $x $y]
+}
+
+proc close_distance {block a b} {
+    lassign [close_xy $a] ax ay
+    lassign [close_xy $b] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$block getDbUnitsPerMicron])}]
+}
+
+proc close_arrival {pin which} {
+    set value [get_property $pin $which]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        utl::error FLW 1101 "ECO close: [get_full_name $pin] has no $which."
+    }
+    return $value
+}
+
+# The least slack_max of the given pins; 1e9 where none is timed.
+proc close_least_setup {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Each macro with its clk0 pin, read-data and skid registers and timed inputs.
+proc close_macros {block} {
+    set sinks [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm clk0] eq "NULL"} continue
+        set name [$inst getName]
+        set prefix [file dirname $name]
+        set reads {}
+        foreach pin $sinks {
+            if {[regexp {^(.*)/(read_data|skid)} [get_full_name $pin] -> owner] && $owner eq $prefix} { lappend reads $pin }
+        }
+        if {[llength $reads] == 0} { utl::error FLW 1102 "ECO close: no read-data or skid register found for $name." }
+        set inputs [lsearch -all -inline -not [get_pins -of_objects [get_cells $name] -filter "direction==input"] [get_pins $name/clk*]]
+        lappend macros [list $inst [get_pins $name/clk0] $reads $inputs]
+    }
+    return $macros
+}
+
+proc close_lead_state {clk0 reads inputs} {
+    set late [close_arrival $clk0 arrival_max_rise]
+    set early [close_arrival $clk0 arrival_min_rise]
+    set lead_slow 1e9
+    set lead_fast 1e9
+    foreach pin $reads {
+        set lead_slow [expr {min($lead_slow, $late - [close_arrival $pin arrival_max_rise])}]
+        set lead_fast [expr {min($lead_fast, $early - [close_arrival $pin arrival_min_rise])}]
+    }
+    return [dict create late $late slew [get_property $clk0 slew_max] lead_slow $lead_slow lead_fast $lead_fast \
+        setup [close_least_setup $inputs]]
+}
+
+proc close_lead_text {state} {
+    return [format "clk0 %.3f ns (slew %.3f ns), lead %.3f ns at ss and %.3f ns at ff (early), input setup %.3f ns" \
+        [dict get $state late] [dict get $state slew] [dict get $state lead_slow] [dict get $state lead_fast] [dict get $state setup]]
+}
+
+proc close_lead_fits {state before floor_setup} {
+    global lead_want lead_slew
+    lassign $lead_want want_slow want_fast
+    return [expr {[dict get $state late] < [dict get $before late] && [dict get $state slew] <= $lead_slew
+        && [dict get $state lead_slow] >= $want_slow && [dict get $state lead_fast] >= $want_fast
+        && [dict get $state setup] >= $floor_setup}]
+}
+
+proc close_clock_leads {block} {
+    global lead_sizes lead_room lead_wire_cap
+    set made 0
+    foreach macro [close_macros $block] {
+        lassign $macro inst clk0 reads inputs
+        set name [$inst getName]
+        set driver [[[$inst findITerm clk0] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+            || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+            utl::info FLW 1103 "ECO close: $name's clk0 has no clock buffer of its own to size."
+            continue
+        }
+        set last [$driver getInst]
+        set original [[$last getMaster] getName]
+        set before [close_lead_state $clk0 $reads $inputs]
+        set floor_setup [expr {min($lead_room, [dict get $before setup])}]
+        set source [[[$last findITerm A] getNet] getFirstOutput]
+        set_load [expr {[close_distance $block [$last findITerm X] [$inst findITerm clk0]] * $lead_wire_cap}] \
+            [get_nets [[[$last findITerm X] getNet] getName]]
+        set_load [expr {($source eq "NULL" ? 0.0 : [close_distance $block $source [$last findITerm A]]) * $lead_wire_cap}] \
+            [get_nets [[[$last findITerm A] getNet] getName]]
+        set kept ""
+        foreach size $lead_sizes {
+            if {$size eq $original} break
+            replace_cell [$last getName] $size
+            set state [close_lead_state $clk0 $reads $inputs]
+            utl::info FLW 1104 "ECO close: $name, [$last getName] as [string map {sky130_fd_sc_hd__ {}} $size]: [close_lead_text $state]."
+            if {[close_lead_fits $state $before $floor_setup]} { set kept [list $size $state]; break }
+        }
+        if {$kept eq ""} {
+            replace_cell [$last getName] $original
+            utl::info FLW 1105 "ECO close: $name keeps [$last getName] as [string map {sky130_fd_sc_hd__ {}} $original]: [close_lead_text $before]."
+            continue
+        }
+        incr made
+        utl::info FLW 1106 "ECO close: $name, [$last getName] made a [string map {sky130_fd_sc_hd__ {}} [lindex $kept 0]]; before: [close_lead_text $before]; after: [close_lead_text [lindex $kept 1]]."
+    }
+    return $made
+}
+
+# WIDE GATES ON HALF-CYCLE PATHS
+# A four-input OR or NOR stacks four p-channel transistors and is slow at ss (1.175 ns for the
+# or4_4 of u_seq's loop decode behind the control store, at a load of 17 fF). On every path from
+# a macro's read data to a register or clock-gate enable with less than 0.3 ns of setup slack,
+# each or4 and nor4 is built again from two-input gates where it stood: two nor2 of its input
+# pairs (A, B and C, D), and a nand2 of their outputs for an or4, an and2 for a nor4. The output
+# gate takes the old gate's drive, the nor2 gates half of it (at least 1), and the sizing that
+# follows may change them. The nets that they touch are counted with the wire capacitance of
+# their pins' span at 0.25 fF/um until the next round's extraction.
+# The Manhattan span of a net's pins, in database units.
+proc close_net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set split_margin 0.3 ;# ns
+proc close_split_gates {block} {
+    set macros [lmap macro [close_macros $block] {get_cells [[lindex $macro 0] getName]}]
+    set gates [dict create]
+    foreach path [find_timing_paths -from $macros -path_delay max -slack_max $::split_margin -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sky130_fd_sc_hd__(n?or4)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
+                dict set gates [$inst getName] [list $kind $drive [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            }
+        }
+    }
+    set lib sky130_fd_sc_hd__
+    set db [ord::get_db]
+    set count 0
+    set split_nets {}
+    dict for {name found} $gates {
+        lassign $found kind drive endpoint slack
+        set inst [$block findInst $name]
+        set first_drive [expr {max(1, $drive / 2)}]
+        set out_master [expr {$kind eq "or4" ? "nand2_$drive" : "and2_$drive"}]
+        set out_pin [expr {$kind eq "or4" ? "X" : "Y"}]
+        set nets {}
+        foreach pin {A B C D} { lappend nets [[$inst findITerm $pin] getNet] }
+        set out_net [[$inst findITerm $out_pin] getNet]
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        set prefix [file dirname $name]
+        set prefix [expr {$prefix eq "." ? "" : "$prefix/"}]
+        set stem "${prefix}split_[file tail $name]"
+        odb::dbInst_destroy $inst
+        set halves {}
+        foreach part {a b} pair {{0 1} {2 3}} {
+            set half [odb::dbInst_create $block [$db findMaster ${lib}nor2_$first_drive] "${stem}_$part"]
+            set half_net [odb::dbNet_create $block "${stem}_${part}_net"]
+            [$half findITerm A] connect [lindex $nets [lindex $pair 0]]
+            [$half findITerm B] connect [lindex $nets [lindex $pair 1]]
+            [$half findITerm Y] connect $half_net
+            $half setLocation $x $y
+            $half setOrient $orient
+            $half setPlacementStatus PLACED
+            lappend halves $half_net
+        }
+        set out [odb::dbInst_create $block [$db findMaster $lib$out_master] "${stem}_y"]
+        [$out findITerm A] connect [lindex $halves 0]
+        [$out findITerm B] connect [lindex $halves 1]
+        [$out findITerm [expr {$kind eq "or4" ? "Y" : "X"}]] connect $out_net
+        $out setLocation $x $y
+        $out setOrient $orient
+        $out setPlacementStatus PLACED
+        lappend split_nets {*}$nets $out_net {*}$halves
+        incr count
+        utl::info FLW 1107 [format "ECO close: %s (%s_%s) on the path to %s (%.3f ns) built as two nor2_%d and a %s." \
+            $name $kind $drive $endpoint $slack $first_drive $out_master]
+    }
+    # The nets that the new gates touch are given the wire capacitance of their pins' span.
+    foreach net [lsort -unique $split_nets] {
+        set_load [expr {[close_net_span $net] / double([$block getDbUnitsPerMicron]) * $::lead_wire_cap}] [get_nets [$net getName]]
+    }
+    return $count
+}
+
+# CHECK ROUND
+if {$::env(ECO_ROUND) eq "check"} {
+    set_max_capacitance $macro_cap_limit $macro_outputs
+    set misses 0
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    report_worst_slack -max
+    report_tns
+    if {$worst < 0} {
+        incr misses
+        report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay max -fields {cap slew}
+        utl::warn FLW 1108 [format "ECO close, check: setup at ss misses by %.3f ns on this extraction." $worst]
+    }
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    report_worst_slack -min
+    if {$worst_hold < 0} {
+        incr misses
+        report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+        utl::warn FLW 1116 [format "ECO close, check: hold misses by %.3f ns on this extraction." $worst_hold]
+    }
+    sta::with_output_to_variable text { report_check_types -max_capacitance -violators -verbose }
+    foreach {match pin_name limit load} [regexp -all -inline {Pin (\S+) [\^v](?: \(corner \S+\))?\s+max capacitance\s+([\d.]+)\s+capacitance\s+([\d.]+)} $text] {
+        if {[lsearch -exact [lmap pin $macro_outputs {get_full_name $pin}] $pin_name] < 0} continue
+        incr misses
+        utl::warn FLW 1109 "ECO close, check: $pin_name drives $load pF (limit $limit pF)."
+    }
+    foreach macro [close_macros $block] {
+        lassign $macro inst clk0 reads inputs
+        utl::info FLW 1110 "ECO close, check: [$inst getName]: [close_lead_text [close_lead_state $clk0 $reads $inputs]]."
+    }
+    utl::info FLW 1111 "ECO close, check: $misses misses."
+    exit 0
+}
+if {![string is integer -strict $::env(ECO_ROUND)] || $::env(ECO_ROUND) < 1} {
+    utl::error FLW 1112 "ECO close: ECO_ROUND is $::env(ECO_ROUND), neither a round number nor check."
+}
+
 # SIZING
 global_route -start_incremental
 lassign [eco_snapshot $block] cell_before net_before
 set cap_buffers [close_capacitance $block $cap_buffer "before sizing"]
+set lead_clocks [close_clock_leads $block]
+utl::info FLW 1113 "ECO close: $lead_clocks macro clk0 buffers made stronger."
+set split_gates [close_split_gates $block]
+utl::info FLW 1114 "ECO close: $split_gates wide gates built from two-input gates."
 foreach inst [$block getInsts] {
     if {[string match capacitance_buffer_* [file tail [$inst getName]]]} { lappend held [get_cells [$inst getName]] }
 }
@@ -204,22 +475,6 @@ unset_dont_touch $held
 # net has at most eight loads (the scan enable's tree stays as it is).
 set port_margin 0.05 ;# ns, as the sizing's setup margin
 set long_net 40 ;# um
-proc close_net_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [[$iterm getInst] getBBox]
-            set x [$box xCenter]
-            set y [$box yCenter]
-        }
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} { return 0 }
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
 set port_net_names {}
 foreach path [find_timing_paths -path_delay max -slack_max $port_margin -group_path_count 100 -endpoint_path_count 1] {
     set to_port [expr {[get_property [get_property $path endpoint] is_port]}]
@@ -311,6 +566,11 @@ foreach inst [$block getInsts] {
 }
 legalize_new_cells $block $before
 lassign [eco_touched $block $cell_before $net_before] changed touched
+if {$changed == 0 && [llength $touched] == 0} {
+    utl::info FLW 1115 "ECO close, round $::env(ECO_ROUND): nothing to change on this extraction; the database passes through."
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    exit 0
+}
 set clock_names [lmap net [clock_guides_nonleaf_nets $block] {$net getName}]
 set clock_touched {}
 foreach name $touched {

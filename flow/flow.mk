@@ -31,7 +31,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_COMMON) $(addprefix $(FLOW_ROO
 # A stage runs again when the content of its inputs, or the tools, change; dates are not read.
 # Stages up to detailed placement read config.mk without its clock tree and routing settings.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
-LATE_STAGES = cts grt route eco eco_clock eco_route eco_diodes eco_repair eco_fix eco_sync final
+LATE_STAGES = cts grt route eco eco_clock eco_route eco_diodes eco_repair eco_fix eco_close final
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (sha256sum $(2); \
@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-repair eco-fix eco-sync eco-close final ci-flow check-floorplan
+.PHONY: flow-views synth floorplan global-place place cts grt route eco eco-clock eco-route eco-diodes eco-repair eco-fix eco-close final ci-flow check-floorplan
 
 flow-views:
 	$(call flow_stage,views,$(FLOW_ROOT)/flow/sram_views.py,$(FLOW_SRAM_LIB),python3 $(FLOW_ROOT)/flow/sram_views.py --pdk-root $(PDK_ROOT) --out $(FLOW_VIEWS))
@@ -76,8 +76,7 @@ ECO_ROUTE_INPUTS = $(FLOW_STAMPS)/eco_clock $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flo
 ECO_DIODES_INPUTS = $(FLOW_STAMPS)/eco_route $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_diodes.tcl
 ECO_REPAIR_INPUTS = $(FLOW_STAMPS)/eco_diodes $(ECO_REPAIR_COMMON)
 ECO_FIX_INPUTS = $(FLOW_STAMPS)/eco_repair $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_fix.tcl)
-ECO_SYNC_INPUTS = $(FLOW_STAMPS)/eco_fix $(ECO_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_sync.tcl
-ECO_CLOSE_INPUTS = $(FLOW_STAMPS)/eco_sync $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_close.tcl eco_fill.tcl)
+ECO_CLOSE_INPUTS = $(FLOW_STAMPS)/eco_fix $(ECO_REPAIR_COMMON) $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_close.tcl eco_fill.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/eco_close $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,final_names.tcl eco_extract.tcl)
 
 cts: place
@@ -139,26 +138,26 @@ eco-repair: eco-diodes
 
 # The post-route fixes on the ECO's routed database (eco_fix.tcl, round fix), the clock trim on
 # their routed result, extracted (the same script, round trim), and the clock repair rounds on the
-# clock nets that both route again write the 5_2_route.odb that the synchronizer stage takes.
+# clock nets that both route again write the 5_2_route.odb that the ECO close stage takes.
 eco-fix: eco-repair
 	$(call flow_stage,eco_fix,$(ECO_FIX_INPUTS),$(FLOW_RESULTS)/5_2_route.odb,rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	    $(call eco_round,5_2_eco.odb,5_2_fix,5_2_fixed.odb,eco_fix.tcl,fix) && \
 	    $(call eco_round,5_2_fixed.odb,5_2_trim,5_2_trimmed.odb,eco_fix.tcl,trim) && \
 	    $(call eco_clock_repair,5_2_trim,5_2_trimmed.odb,5_2_route.odb))
 
-# The write-pointer synchronizer's third stage, on a database synthesized with two (eco_sync.tcl),
-# which also writes the scan chain report of its result; a database with three passes through.
-eco-sync: eco-fix
-	$(call flow_stage,eco_sync,$(ECO_SYNC_INPUTS),$(FLOW_RESULTS)/5_2_synced.odb,rm -f $(FLOW_RESULTS)/5_2_synced.odb && \
-	    $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_sync.tcl RUN_LOG_NAME_STEM=5_2_synced \
-	        ECO_INPUT=5_2_route.odb ECO_STEM=5_2_synced ECO_OUTPUT=5_2_synced.odb)
-
-# The last setup repair on the synchronizer stage's routed result, extracted (eco_close.tcl), the
-# clock repair rounds for the clock nets whose sinks it sized, and fill (eco_fill.tcl).
-eco-close: eco-sync
+# The last setup repair on the ECO fix stage's routed result (eco_close.tcl): five rounds, each on
+# a fresh extraction of the one before, where a round with nothing to change passes its input
+# through; the clock repair rounds for the clock nets that they touched; a check round on the
+# extraction of that result, which edits nothing; and fill (eco_fill.tcl).
+eco-close: eco-fix
 	$(call flow_stage,eco_close,$(ECO_CLOSE_INPUTS),$(FLOW_RESULTS)/5_route.odb,rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb && \
-	    $(call eco_round,5_2_synced.odb,5_2_close,5_2_closed.odb,eco_close.tcl) && \
-	    $(call eco_clock_repair,5_2_close,5_2_closed.odb,5_2_close_route.odb) && \
+	    $(call eco_round,5_2_route.odb,5_2_close,5_2_closed.odb,eco_close.tcl,1) && \
+	    $(call eco_round,5_2_closed.odb,5_2_close2,5_2_closed2.odb,eco_close.tcl,2) && \
+	    $(call eco_round,5_2_closed2.odb,5_2_close3,5_2_closed3.odb,eco_close.tcl,3) && \
+	    $(call eco_round,5_2_closed3.odb,5_2_close4,5_2_closed4.odb,eco_close.tcl,4) && \
+	    $(call eco_round,5_2_closed4.odb,5_2_close5,5_2_closed5.odb,eco_close.tcl,5) && \
+	    $(call eco_clock_repair,5_2_close,5_2_closed5.odb,5_2_close_route.odb) && \
+	    $(call eco_round,5_2_close_route.odb,5_2_close_check,none,eco_close.tcl,check) && \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell ECO_INPUT=5_2_close_route.odb ECO_OUTPUT=5_3_fillcell.odb && \
 	    $(ORFS) do-5_route do-5_route.sdc)
 

@@ -94,8 +94,8 @@ command = "python3 scripts/check_floorplan.py build/flow/results/sky130hd/salida
 says = "FAIL reserved_tracks"
 needs = ["build/flow/results/sky130hd/salida_vdsp/base/3_place.odb"]
 
-# The final database, because the idle-power script fails a netlist whose windows differ from the
-# RTL's, and the placed one predates the ECO sync stage.
+# The final database, which is the layout that sign-off judges; the idle-power script fails a netlist
+# whose windows differ from the RTL's.
 [[fault]]
 name = "idle_gates_open"
 build = "mkdir -p build/power/fault && FAULT_DB=build/flow/results/sky130hd/salida_vdsp/base/6_final.odb FAULT_OUT=build/power/fault/idle_gates_open.odb openroad -no_init -exit tests/faults/idle_gates_open.tcl"
