@@ -49,7 +49,7 @@ The west and east pins are on met3, on the three tracks of each row that the chi
 
 - All outputs come from registers at the pins, and all inputs except ``dm_ready`` go straight into registers at the pins.
 - ``dm_ready`` acts in the cycle in which it is presented. It drives the load enable of the 33 output registers and the result FIFO's pop directly, and must reach the pin within 5.3 ns of the clock edge.
-- The ``dm_*`` budget counts from the mean ``core_clk`` arrival at the block's registers. The chip must clock the demapper's port registers at that arrival, which run P21 measures at 4.209 ns at ss and 1.491 ns at ff from the ``core_clk`` pin (``scripts/check_clock_tree.tcl`` on the final layout, sign-off's extraction rules).
+- The ``dm_*`` budget counts from the mean ``core_clk`` arrival at the block's registers. The chip must clock the demapper's port registers at that arrival, which run P22 measures at 4.209 ns at ss and 1.491 ns at ff from the ``core_clk`` pin (``scripts/check_clock_tree.tcl`` on the final layout, sign-off's extraction rules).
 - The ``fe_*`` budget counts from ``fe_clk`` at the block pin. The front end's 13 ns covers its launch, the route and its clock offset to that pin.
 - ``scan_en`` and ``test_mode`` must be low in functional mode. In shift both clocks run at 20 MHz with both pins high.
 
@@ -61,7 +61,7 @@ In 4K mode one symbol fills all eight banks, and the block takes no samples whil
 Clocks and resets
 -----------------
 
-- ``core_clk`` is 75 MHz and is shared with the demapper. On the final layout of run P21 its sinks arrive between 4.194 and 4.903 ns after the pin at ss (skew 0.709 ns), with a mean of 4.209 ns at the registers, and the mean is 1.491 ns at ff. The statement of work's 3.5 ns insertion target and 0.7 ns skew target are missed, and the chip must budget the measured figures.
+- ``core_clk`` is 75 MHz and is shared with the demapper. On the final layout of run P22 its sinks arrive between 4.194 and 4.807 ns after the pin at ss (skew 0.613 ns), with a mean of 4.209 ns at the registers, and the mean is 1.491 ns at ff. The latest sinks are the SRAMs' clk0 pins, which must follow their read-data registers. The statement of work's 3.5 ns insertion target is missed, and the chip must budget the measured figure.
 - ``fe_clk`` is 36.57 MHz and needs no relation to ``core_clk``. The block synchronizes everything that crosses between them.
 - Both resets are asserted low and may be asserted at any time, alone or together, with no sequencing. The minimum low time of each is 110 ns. Release is synchronized inside the block, and the chip needs no reset synchronizer for the block.
 - ``fe_ready`` is low while either side is in reset, and ``dm_valid`` is low while the core is in reset and in the first cycle after it.
@@ -97,7 +97,7 @@ The supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps on the west 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` once ``make final`` has built it, and ``make handoff-views`` does the same on a results folder given by ``HANDOFF_RESULTS``. The views are build outputs and are not committed. The figures in this section come from views written from copies of run P18's final files (``runs/handoff1.rst``). Run P21 rebuilds every stage from synthesis, so its layout differs from P18's throughout. ``make handoff-views`` on its final layout passed the same check, all 16 items (``runs/pass21.rst``), and the figures below were not read again from its views.
+``make handoff`` writes the views of the final layout into ``build/handoff`` once ``make final`` has built it, and ``make handoff-views`` does the same on a results folder given by ``HANDOFF_RESULTS``. The views are build outputs and are not committed. The figures in this section were read from the views that ``make handoff-views JOBS=4`` wrote from run P22's final layout, on which ``scripts/check_handoff.py`` passed all 16 items (``runs/pass22.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The abstract is a ``CLASS BLOCK`` macro of 3515.78 x 2341.92 um with its origin 
 - on met3, a slot along each of the 547 reserved tracks, 0.45 um to either side of the track's centre line, which is half the minimum width plus the minimum spacing;
 - at each signal pin, its shape grown by its layer's minimum spacing.
 
-The covers exist only in the session that writes the abstract, which also leaves out the database's own obstructions on the reserved tracks. The abstract is written without bloat, so a block shape that reached into an opening would show there as an obstruction of its own. In run P18's abstract none comes within 0.45 um of a reserved track. With the database's obstructions left out, the writer's default bloat of ten pitches still blocks all 547 reserved tracks along 98.9% of their length and leaves parts of li1 to met5 uncovered (li1 62.9%, met2 86.2%), and with no bloat and no covers it writes all five million shapes of the block (235 MB against 65 kB).
+The covers exist only in the session that writes the abstract, which also leaves out the database's own obstructions on the reserved tracks. The abstract is written without bloat, so a block shape that reached into an opening would show there as an obstruction of its own. In run P22's abstract none comes within 0.45 um of a reserved track. With the database's obstructions left out, the writer's default bloat of ten pitches still blocks all 547 reserved tracks along 98.9% of their length and leaves parts of li1 to met5 uncovered (li1 62.9%, met2 86.2%), and with no bloat and no covers it writes all five million shapes of the block (235 MB against 66 kB).
 
 - The wire that enters each pin from the inside is written as an obstruction on the pin. The pins are open for 0.46 um from the die edge on the west side, 0.92 um on the east side and 1.02 um at ``core_clk``.
 - ``VDD`` and ``VSS`` are written as the whole met5 straps with their end pieces, under the met5 cover. The chip joins them at the west and east edges.
@@ -145,9 +145,9 @@ Timing models
 
 The models are written in the functional mode, in which the chip closes timing at 75 MHz. That mode holds ``scan_en`` and ``test_mode`` at 0 by case analysis, so those two pins have no arc. A Liberty cell carries one set of arcs, and the shift mode (20 MHz, 10 ns budgets from the pins) must be timed at the chip on the netlist and SPEF with ``salida_vdsp_shift.sdc``.
 
-Each corner's model comes from a session that reads only that corner's cell Liberty, the SRAM's typical view and that corner's SPEF. The SDC follows the SPEF with ``::clock_tree_built`` set, as sign-off reads it, and every clock is propagated. The SDC's port budgets and loads take no part, because the writer sets them aside, and the SPEF is read once more just before the writer so that the output nets' parasitics lose those loads as well. A trial with both corners in one session gave the fast model the slow clock-to-output delays (4.971 ns at ``dm_data[0]``'s smallest load, against 1.687 ns in a session of its own), which would hide hold misses at the chip.
+Each corner's model comes from a session that reads only that corner's cell Liberty, the SRAM's typical view and that corner's SPEF. The SDC follows the SPEF with ``::clock_tree_built`` set, as sign-off reads it, and every clock is propagated. The SDC's port budgets and loads take no part, because the writer sets them aside, and the SPEF is read once more just before the writer so that the output nets' parasitics lose those loads as well. A trial with both corners in one session gave the fast model the slow clock-to-output delays (4.990 ns at ``dm_data[0]``'s smallest load, against 1.695 ns in a session of its own), which would hide hold misses at the chip.
 
-The SDC puts a ``buf_2`` at every input. Its delay would enter the clock latency and every input path (0.44 ns at ``core_clk`` at ss), and the chip counts its own driver again from the model's pin capacitance. The session therefore takes the cell away from each input and keeps the slew it gave (0.584 ns at ``core_clk`` at ss, 0.241 ns at ff). Without this the setup arc of ``dm_ready`` came out 0.34 ns too small at ss.
+The SDC puts a ``buf_2`` at every input. Its delay would enter the clock latency and every input path (0.50 ns at ``core_clk`` at ss with the late derate), and the chip counts its own driver again from the model's pin capacitance. The session therefore takes the cell away from each input and keeps the slew it gave (0.660 ns at ``core_clk`` at ss, 0.283 ns at ff). Without this the setup arc of ``dm_ready`` comes out 0.43 ns too small at ss.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ The SDC puts a ``buf_2`` at every input. Its delay would enter the clock latency
    * - ``scan_en``, ``test_mode``
      - none
 
-From the ``core_clk`` pin the sinks arrive 3.513 to 4.171 ns later at ss and 1.222 to 1.480 ns later at ff (rising edge), with neither derate nor driver. Run P18's own clock check read 4.125 to 4.815 ns at ss on the same layout, with the 5% late derate and the ``buf_2`` at the pin.
+From the ``core_clk`` pin the sinks arrive 3.525 to 4.109 ns later at ss and 1.221 to 1.468 ns later at ff (rising edge), with neither derate nor driver. The project's clock check reads 4.194 to 4.807 ns at ss on the same layout, with the 5% late derate and the ``buf_2`` at the pin.
 
 The models cannot express the following:
 
@@ -179,7 +179,7 @@ The models cannot express the following:
 - Paths inside the block, the clock crossings included, are not modelled. They are signed off at block level.
 - The reset pins get ordinary setup arcs to both clocks. Their release bound of one ``core_clk`` period without clock latency and their missing hold check are not expressed.
 - ``VDD`` and ``VSS`` appear as input pins without capacitance, not as supply pins, and the netlist has no such ports.
-- The cell's area is the sum of its instances (3,676,781.5 um2), not the die's 8,233,675 um2. The writer leaves the semicolon off that line, which OpenSTA and Yosys both accept.
+- The cell's area is the sum of its instances (3,674,257.8 um2), not the die's 8,233,675.5 um2. The writer leaves the semicolon off that line, which OpenSTA and Yosys both accept.
 
 The SRAM has only a typical Liberty view, which both corners use, so any arc that passed through a macro would be an estimate. Every port path starts or ends at a flip-flop, and both sessions find no path from an input into a macro or from a macro to an output (against 63 from inputs to registers and 42 from registers to outputs), so no model arc rests on an SRAM arc. Timing through the macros inside the block remains an estimate, as the specification states.
 
@@ -187,6 +187,6 @@ Netlist, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The netlist has no supply ports or connections, so a chip LVS needs a netlist written with them, which is not among the views.
-- A few nets of the flat netlist carry a slash in their names (``\u_vmem.u_bank3/net33591``), and the SPEF writes them with ``/`` as its divider. OpenROAD reads the SPEF as written and leaves only tie cells, dummy clock loads and unused SRAM outputs without parasitics (950 drivers). With the divider turned into ``|`` a trial lost the parasitics of 47 more clock buffer outputs, 46 of them on the input FIFO's entry clocks, and part of them on 9 clock gates.
+- A few nets of the flat netlist carry a slash in their names (``\u_vmem.u_bank3/net33480``), and the SPEF writes them with ``/`` as its divider. OpenROAD reads the SPEF as written and leaves only tie cells, dummy clock loads and unused SRAM outputs without parasitics (947 drivers). A trial on run P18's views with the divider turned into ``|`` lost the parasitics of more clock buffer outputs, mostly on the input FIFO's entry clocks (``runs/handoff1.rst``), so the SPEF must be read with ``/`` as written.
 - Both SDC files source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` chooses the reference register for the ``dm_*`` and scan budgets when the SDC is read on the layout, so the chip must read them with that file in place.
 - The GDS has no metal fill, because fill could land on the reserved tracks.

@@ -608,11 +608,33 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - not routed
      - not read
      - not read
+   * - P22
+     - 5c38a8d (every stage; the stages through the ECO fix stage as built in P21)
+     - GDS and a whole sign-off run: SIGNOFF OPEN at 5dbf6bf (29 passed; open: the two pending clock-layer faults)
+     - +0.089 (sign-off, extracted)
+     - 0
+     - +0.045 (func and shift, ff)
+     - 0
+     - 0 router markers; DRC and LVS clean; 1,242 non-leaf clock segments below met3 beyond 0.865 um of their pins
+     - 95,458 synthesized (sign-off), 0.8294 mm2 after routing
+     - 45.1% placed, 46.4% final
+   * - T38
+     - 5c38a8d
+     - detailed placement (CI on a clean clone)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - not read
+     - not read
 
-Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst``, ``pass5.rst``, ``pass6.rst``, ``pass7.rst``, ``pass8.rst``, ``pass9.rst``, ``pass10.rst``, ``pass11.rst``, ``pass12.rst``, ``pass13.rst``, ``pass14.rst``, ``pass15.rst``, ``pass16.rst``, ``pass17.rst``, ``pass18.rst``, ``handoff1.rst``, ``pass19.rst``, ``pass20.rst`` and ``pass21.rst``.
+Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst``, ``pass5.rst``, ``pass6.rst``, ``pass7.rst``, ``pass8.rst``, ``pass9.rst``, ``pass10.rst``, ``pass11.rst``, ``pass12.rst``, ``pass13.rst``, ``pass14.rst``, ``pass15.rst``, ``pass16.rst``, ``pass17.rst``, ``pass18.rst``, ``handoff1.rst``, ``pass19.rst``, ``pass20.rst``, ``pass21.rst`` and ``pass22.rst``.
 
-P21 rebuilds every stage from synthesis with the RTL and flow of a96dfb1 through the ECO sync stage, which passes the database through, and runs the ECO close and final stages of 2db34b6, which hold the SRAM outputs to their capacitance limit and widen the close stage's setup repair (``pass21.rst``). Its layout is the one the README's figures come from. The same rebuild with the close stage of a96dfb1 had failed on a capacitance pin, a setup miss of 0.028 ns and the recorded excepted endpoints. P21's whole sign-off run closes the capacitance and records the new figures, and the setup miss remains at 0.051 ns. T37 is ``.ci/run`` on a clean clone of 2db34b6 with an empty HOME, run at low priority beside P21's ECO stages, which passed in 50 minutes; the commits after it change only the records, the README, the integration notes and the pending list.
+P22 is the layout of 5c38a8d: the stages through the ECO fix stage are P21's, whose inputs are unchanged at that commit, and the ECO close stage of 5c38a8d runs in rounds on fresh extractions, sizes up clk0 buffers as far as the read registers' lead allows, and splits the wide gates of the half-cycle read paths (``pass22.rst``). Its layout is the one the README's figures come from. Its whole sign-off run at 5dbf6bf reads SIGNOFF OPEN, with setup at +0.089 ns and the skew at 0.613 ns; the insertion delay (4.807 ns) and the clock layers stay open. T38 is ``.ci/run`` on a clean clone of 5c38a8d with an empty HOME, run at low priority beside P22's ECO close stage, which passed in 44 minutes; the commits after it change only the pending list, the records, the README and the integration notes. A clean clone of 5c38a8d building to the final stage beside it gave byte-identical databases through the ECO diode stage; its later stages had not finished when the records were written.
 
-P20 adds the third stage of the input FIFO's write-pointer synchronizer to P18's ECO fix result in the ECO sync stage of 4475ede, and runs the ECO close and final stages after it (``pass20.rst``). Its layout is the one the README's figures come from. Its first whole sign-off run, at db5bc79, failed only on the idle-gates fault, whose clean run read the placed database from before the ECO; 9672fc0 builds that fault on the final database. T35 is ``.ci/run`` on a clean clone of db5bc79 with an empty HOME, run at low priority beside P20's first sign-off run, which passed in 43 minutes. T36 is the same on 276999b, run beside the second sign-off run, which passed in 38 minutes; the commits after it change only the records and the README.
+P21 rebuilds every stage from synthesis with the RTL and flow of a96dfb1 through the ECO sync stage, which passes the database through, and runs the ECO close and final stages of 2db34b6, which hold the SRAM outputs to their capacitance limit and widen the close stage's setup repair (``pass21.rst``). The same rebuild with the close stage of a96dfb1 had failed on a capacitance pin, a setup miss of 0.028 ns and the recorded excepted endpoints. P21's whole sign-off run closes the capacitance and records the new figures, and the setup miss remains at 0.051 ns. T37 is ``.ci/run`` on a clean clone of 2db34b6 with an empty HOME, run at low priority beside P21's ECO stages, which passed in 50 minutes; the commits after it change only the records, the README, the integration notes and the pending list.
+
+P20 adds the third stage of the input FIFO's write-pointer synchronizer to P18's ECO fix result in the ECO sync stage of 4475ede, and runs the ECO close and final stages after it (``pass20.rst``). Its first whole sign-off run, at db5bc79, failed only on the idle-gates fault, whose clean run read the placed database from before the ECO; 9672fc0 builds that fault on the final database. T35 is ``.ci/run`` on a clean clone of db5bc79 with an empty HOME, run at low priority beside P20's first sign-off run, which passed in 43 minutes. T36 is the same on 276999b, run beside the second sign-off run, which passed in 38 minutes; the commits after it change only the records and the README.
 
 P19 runs the ECO close and final stages of 6ff8d68 on P18's ECO fix result: output budgets read from the register nearest the slow mean, and the nets of the scan_out[2] path routed again on met3 and met4. Two earlier versions of that stage, one that moved skid_q[4] and one that put a buffer in front of its loads, were not taken (``pass19.rst``). T32 is ``.ci/run`` on a clean clone of cd9d6af with an empty HOME, run at low priority beside P19's close stage and sign-off run, which passed in 38 minutes. T33 is the same on 4848ca5, the commit of the P19 records, which passed in 40 minutes; the commits after it change only the records and the README. H1 wrote the hand-off views with ``make handoff-views`` from copies of P18's final files (``handoff1.rst``). P18 builds every stage from synthesis with the RTL of 29a24bc (the bounded sample credit and the synchronous clears of the cross-domain reset copies), then a new ECO close stage for two setup misses that the ECO fix stage left, and the final stage (``pass18.rst``). T30 is ``.ci/run`` on a clean clone of bd67a28 with an empty HOME, run at low priority beside P18's ECO stages, which passed in 59 minutes. T31 is the same on f3f734c, the commit of P18's sign-off run, run beside it, which passed in 45 minutes; the commits after it change only the idle-gates fault's build command, the records, the README and the pending list. P17 (522fa81) builds a tree with one shared trunk level on P4's placement and runs every later stage. It reads 4.680 ns insertion and 0.660 ns skew, but its whole sign-off run fails on a slew pin, a capacitance pin and a shift hold, and two non-leaf clock segments lie below met3, so it was not taken and 522fa81 was reverted (``pass17.rst``). T28 is ``.ci/run`` on a clean clone of 522fa81 with an empty HOME, run at low priority beside P17's route, which passed in 38 minutes. P13 to P16 run the ECO fix and final stages again on P11's ECO database. P13 (4de08fa) counts the skew pads by P12's measured delays; its skew passed, but u_bank0's read registers lost their lead on clk0. P14 (095a98e) adds the trim round, and its whole sign-off run read SIGNOFF PASS; the trim made u_bank0's clk0 the latest pin (4.980 ns). P15 (aae97d9) counts the trim's wire; a trial cell that it meant to take out stayed in place (u_bank6's clk0 at 5.257 ns). P13 to P15 were not taken. P16 (5e2d275) meets the skew target (0.649 ns) with insertion at 4.873 ns, and its whole sign-off run at 0cfecef reads SIGNOFF PASS (30 passed). T21 (4de08fa, 41 minutes), T22 (095a98e, 38 minutes) and T25 (aae97d9, 40 minutes) are ``.ci/run`` on clean clones with an empty HOME, run beside the flow, and passed. T23 (1daa6d5) and T24 (b753066) were stopped when the next flow commit came. T26 is the same on 5e2d275, P16's flow commit, run beside P16's ECO fix stage, which passed in 36 minutes; the commits after it change only the records, the README and the pending list. P11 ran the ECO stages of c57892d on P8's detailed route: the non-leaf clock nets routed first and alone on met3 and met4, every other net around them, and clock repair rounds, which left no non-leaf clock wire below met3 (``pass11.rst``). T18 is ``.ci/run`` on a clean clone of c57892d, P11's flow commit, with an empty HOME, run at low priority beside P11's sign-off run, which passed in 39 minutes. P12 ran the ECO fix and final stages of 41b5a9a on P11's ECO database, with the antenna buffer of a macro-driven net beside the macro's pin, and its whole sign-off run reads SIGNOFF PASS (``pass12.rst``). T19 is ``.ci/run`` on a clean clone of 41b5a9a, P12's flow commit, with an empty HOME, run at low priority beside P12's ECO fix stage, which passed in 46 minutes. T20 is ``.ci/run`` on a clean clone of 964976f, the commit of the P12 records, with an empty HOME, which passed in 42 minutes; the commits after it change only the verification notes and this table. P10 ran the ECO stage again with the non-leaf clock nets routed first and alone, on met3 and met4, in sessions of their own; its route steps did not reach a routed database in the session, and its flow commits were reverted (``pass10.rst``). T17 is ``.ci/run`` on a clean clone of e6e7661, the commit of the P10 records with P8's flow, with an empty HOME, which passed in 32 minutes; the commits after it change only the README and the records. T16 is ``.ci/run`` on a clean clone of fac3f83, P10's first ECO commit, with an empty HOME, run beside P10's ECO stage, which passed in 42 minutes. P9 rebuilt the tree and routes with the clk0 feeds above their leaf buffers and without fe_clk dummy loads; its layout was not taken and its tree-stage changes were reverted (``pass9.rst``). T15 is ``.ci/run`` on a clean clone of 8dfd318, the commit of the P9 records with P8's flow, with an empty HOME, which passed in 32 minutes; the commit after it adds only this row. T14 is ``.ci/run`` on a clean clone of 358b856, P9's tree-stage commit, with an empty HOME, run beside P9's route and ECO stages, which passed in 50 minutes. T13 is ``.ci/run`` on a clean clone of 2a49fba, the commit that joins the ECO stages' diode rounds after the P8 records, with an empty HOME, which passed in 29 minutes; the commit after it adds only this row. T12 is ``.ci/run`` on a clean clone of f7b3526, the commit of the P7 records and run table, with an empty HOME, which passed in 37 minutes; the commit after it adds only this row. T11 is ``.ci/run`` on a clean clone of fc8f686, the commit of P7's pending rows, with an empty HOME, run at low priority beside P7's sign-off run, which passed in 33 minutes; the commits after it change only the records, the README and a comment in flow/flow.mk. T10 is ``.ci/run`` on a clean clone of 4ee3a0f, the commit of the P6 records, with an empty HOME, which passed in 43 minutes; the commits after it change only the README and the run table. T9 is ``.ci/run`` on a clean clone of fc724b7 with an empty HOME, run at low priority beside the P6 flow, which passed in 38 minutes; the commits after it change only the final stage's hook, the pending list and the records. P5 is the ECO and final stages of commit 974c9b6 on P4's detailed route. T8 is ``.ci/run`` on a clean clone of b8ce1eb with an empty HOME, run at low priority beside the P4 flow, which passed in 46 minutes; the commits after it change only the ECO stage and the records. An earlier CI run on 1ffd627 failed in its early sign-off run on the scan inputs' zero functional budget (``sdc``), which b8ce1eb fixed. T7 is ``.ci/run`` on a clean clone of 7262cfc with an empty HOME, which passed in 42 minutes; the commits after it change only the ECO stage and the records. T4 is ``.ci/run`` on a clean clone of f6c36f1 with an empty HOME, which passed. T5 is the same on df18c8f, which passed in 42 minutes, and T6 on a1c98f0, the commit of the P2 sign-off records, which passed in 46 minutes. T3 is the CI run of ``.ci/run`` on a clean clone of 48a8bb4 with an empty HOME, which passed in 37 minutes. It differs from T2 only by the two added reserved-track obstructions, which lie outside the rows, and its placement and timing came out the same.
