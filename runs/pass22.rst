@@ -122,4 +122,4 @@ The two open items are the planted clock-layer faults of signoff/pending, which 
 Clean rebuild
 -------------
 
-A clean clone of 5c38a8d runs ``make final`` on an empty build folder at low priority beside this pass (started 22:07). Its results so far are byte for byte those of this pass's build folder: the synthesized netlist, the placed, tree and detailed-route databases and every ECO database through the ECO diode stage (``5_2_eco_diodes.odb``). Only ``5_1_grt.odb`` differs, which the detailed route reads and whose successor ``5_2_detail.odb`` is again equal. The ECO repair, fix, close and final stages of the rebuild had not finished when these records were written.
+A clean clone of 5c38a8d ran ``make final`` on an empty build folder at low priority beside this pass and its sign-off run, from 22:07 to 02:16 (14,946 s). Its results are those of this pass: ``6_final.odb``, ``6_final.def``, ``6_final.v`` and every stage's database compared are equal byte for byte, the two SPEF files differ only in their ``*DATE`` line, and the GDS only in 335 of its 19,023,132 records, all of them the date fields of its library and structure headers. Only ``5_1_grt.odb`` differs, which the detailed route reads and whose successor ``5_2_detail.odb`` is again equal. The project's checks and sign-off were not run on the rebuild's own folder.

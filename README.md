@@ -4,7 +4,7 @@ Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequ
 
 ![Run P22, routed](runs/pass22_final.png)
 
-The whole sign-off run on run P22's final layout at commit 5dbf6bf reads **SIGNOFF OPEN (29 passed; open: faults)** (runs/pass22.rst, runs/pass22_signoff.txt). P22 is the layout of commit 5c38a8d, as `make signoff` builds it on a clean checkout: its stages through the ECO fix stage are those of run P21, built from synthesis on an empty build folder, whose inputs are unchanged at 5c38a8d, and its ECO close and final stages ran with the flow of 5c38a8d. Setup and hold are met in both modes at every corner, and so are the core-clock skew (0.613 ns) and every other class but the planted clock-layer faults of signoff/pending. Two targets of the statement of work are missed, both measured by the project's own checks: the clock tree's insertion delay, 4.807 ns against 3.5 ns at ss, and non-leaf clock wire below met3, with 1,242 segments beyond the pin access that the clock layer check allows.
+The whole sign-off run on run P22's final layout at commit 5dbf6bf reads **SIGNOFF OPEN (29 passed; open: faults)** (runs/pass22.rst, runs/pass22_signoff.txt). P22 is the layout of commit 5c38a8d, as `make signoff` builds it on a clean checkout: its stages through the ECO fix stage are those of run P21, built from synthesis on an empty build folder, whose inputs are unchanged at 5c38a8d, and its ECO close and final stages ran with the flow of 5c38a8d. A clean clone of 5c38a8d built to the final stage on an empty build folder gave the same final database, DEF and netlist byte for byte, and SPEF and GDS equal but for their date fields. Setup and hold are met in both modes at every corner, and so are the core-clock skew (0.613 ns) and every other class but the planted clock-layer faults of signoff/pending. Two targets of the statement of work are missed, both measured by the project's own checks: the clock tree's insertion delay, 4.807 ns against 3.5 ns at ss, and non-leaf clock wire below met3, with 1,242 segments beyond the pin access that the clock layer check allows.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Open (signoff/pending, runs/pass17.rst, runs/pass18.rst, runs/pass22.rst):
 - The ECO close stage repeats the reroute steps of the ECO fix stage's `fix_reroute` and the buffer removal and clk0 lead test of its trim round, because joining them changes the ECO fix stage's inputs. Within a round, the nets that its edits touch lose their extracted wire in the timer, and the stage counts 0.25 fF/um over their pins' span instead: for u_coef's resized clk0 buffer that gave 4.742 ns, and the next extraction 4.807 ns. Its decisions are judged again only by the next round, and its fifth round's edits would be judged only by the check round, which reports and does not repair. It holds only SRAM outputs to their capacitance limit, and a pin whose net already drives its buffer alone is not checked again. It moves only output budgets to the register nearest the slow mean, since OpenSTA cannot replace an input delay that has a reference pin, so input budgets keep the global route's register in that stage. It splits only four-input OR and NOR gates, and only on paths from the macros' read data.
 - The trim round's counts are approximate (0.25 fF/um of wire over the pins' distance); in P18 it delayed no clk0. Its way of taking an added cell out has not run in a full pass.
 - The tree stage holds the scan-input delay chains before their supply pins are connected (`global_connect` skips held cells); the final stage joins them.
-- Repeated code (`duplicates`): flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl, flow/clock_balance.tcl repeats one of its own loops, the ECO fix stage's location helper has the shape of one in flow/clock_trunk.tcl, flow/eco_route.tcl and flow/eco_diodes.tcl share their session start and end, flow/eco_clock.tcl and flow/eco_clock_repair.tcl their session start, flow/eco_close.tcl repeats parts of flow/eco_fix.tcl, and eco/eco_sync.tcl repeats the reroute steps of both, since a shared procedure in flow/eco_route_procs.tcl would change the inputs of every ECO stage. scripts/resets_late_copy.sh shares its tool and kit checks with scripts/slices8.sh, scripts/fourstate.sh and scripts/scan_shift.sh, tests/slices13_tb.sv has the shape of tests/slices8_tb.sv, the thirteen-slice cases of tests/gen_cases.py repeat parts of the eight-slice ones, and the trellis read of the three-operation branch of rtl/vdsp_metrics.sv repeats that of the quarter branch.
+- Repeated code (`duplicates`): flow/clock_rebalance.tcl repeats parts of flow/useful_skew.tcl, flow/clock_balance.tcl repeats one of its own loops, the ECO fix stage's location helper has the shape of one in flow/clock_trunk.tcl, flow/eco_route.tcl and flow/eco_diodes.tcl share their session start and end, flow/eco_clock.tcl and flow/eco_clock_repair.tcl their session start, flow/eco_close.tcl repeats parts of flow/eco_fix.tcl (its clk0 lead state has the shape of the trim round's) and has two location helpers of one shape, and eco/eco_sync.tcl repeats the reroute steps of both, since a shared procedure in flow/eco_route_procs.tcl would change the inputs of every ECO stage. scripts/resets_late_copy.sh shares its tool and kit checks with scripts/slices8.sh, scripts/fourstate.sh and scripts/scan_shift.sh, tests/slices13_tb.sv has the shape of tests/slices8_tb.sv, the thirteen-slice cases of tests/gen_cases.py repeat parts of the eight-slice ones, and the trellis read of the three-operation branch of rtl/vdsp_metrics.sv repeats that of the quarter branch.
 - The clock repair rounds see only what the router reports. The last round routes only nets without wire, without blockage, so a net left there keeps wire below met3 or a marker, and its message FLW-0965 names only nets without wire. In P22 the ECO close stage's last repair round left 11 segments (by the 6.9 um reach) on 2 nets.
 - Below sixteen slices: `make slices8` runs the kernels at eight slices and two trellis runs at thirteen (the rate and a decode). The other counts from 9 to 15 were simulated only by directed self-checks outside the repository, the FFT and Reed-Solomon kernels have not run at thirteen, and no count below sixteen has been synthesized or timed. The 4K-symbol timing and the front-end buffer size are given for sixteen slices, and below twelve slices the FFT needs a negated twiddle table, since only complex MAC groups 2 and 3 subtract.
 - The cell count is more than twice the statement of work's estimate of 40,000. `SLICES` stays at 16 because the locked throughput goals need sixteen slices.
