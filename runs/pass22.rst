@@ -123,3 +123,13 @@ Clean rebuild
 -------------
 
 A clean clone of 5c38a8d ran ``make final`` on an empty build folder at low priority beside this pass and its sign-off run, from 22:07 to 02:16 (14,946 s). Its results are those of this pass: ``6_final.odb``, ``6_final.def``, ``6_final.v`` and every stage's database compared are equal byte for byte, the two SPEF files differ only in their ``*DATE`` line, and the GDS only in 335 of its 19,023,132 records, all of them the date fields of its library and structure headers. Only ``5_1_grt.odb`` differs, which the detailed route reads and whose successor ``5_2_detail.odb`` is again equal. The project's checks and sign-off were not run on the rebuild's own folder.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The build folder was empty on a replaced machine (Debian 13.6, OpenROAD 26Q2, Yosys 0.69+post). ``make final`` at commit 001c3b4, whose flow and RTL are those of 5c38a8d, rebuilt every stage from synthesis in 16,109 s at eight threads (twelve in detailed routing), beside T40. The ECO close stage's rounds made the same edits as above by their logs (the same clk0 sizes; ``u_seq/_3246_``, ``_3274_`` and ``_4374_`` split in the first round, ``_3242_`` in the second and ``_3324_`` in the third; rounds 4 and 5 passed through), and its check round read 0 misses at +0.09 ns of setup and +0.05 ns of hold. The databases of this pass were not at hand, so the rebuild was compared by its figures, not byte for byte:
+
+- ``signoff run --only slack,clocks`` (its own output folder): slack 45 of 45 items, setup +0.088843 ns and hold +0.045216 ns, as in the sign-off run above; clocks 16 of 16.
+- The project's checks of ``make signoff``, run one by one: insertion 4.807 ns (fail, listed) and skew 0.613 ns over 5947 sinks from 4.194 to 4.807 ns at ss; mean arrival 1.491 ns at ff; read lead -0.211 ns at ss and -0.051 ns at ff; clock layers 1242 segments (2962.1 um) (fail, listed); utilization 46.4% and padding 0 of 874; reset-copy paths +7.643 ns at ss and +0.24 ns at ff; scan shift passes; idle ratio 0.0896; gated share 99.0%; four-state passes.
+
+The whole sign-off run was not repeated on the rebuild.

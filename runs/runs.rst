@@ -638,10 +638,20 @@ Each row is one flow run of the full-size design, identified by the commit of it
      - not routed
      - not read
      - not read
+   * - T40
+     - 001c3b4
+     - detailed placement (CI on a clean clone, on a replaced machine)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - not read
+     - not read
 
 Records: ``trial1.rst``, ``trial2.rst``, ``cts1.rst``, ``pass1.rst``, ``pass2.rst``, ``pass3.rst``, ``pass4.rst``, ``pass5.rst``, ``pass6.rst``, ``pass7.rst``, ``pass8.rst``, ``pass9.rst``, ``pass10.rst``, ``pass11.rst``, ``pass12.rst``, ``pass13.rst``, ``pass14.rst``, ``pass15.rst``, ``pass16.rst``, ``pass17.rst``, ``pass18.rst``, ``handoff1.rst``, ``pass19.rst``, ``pass20.rst``, ``pass21.rst`` and ``pass22.rst``.
 
-P22 is the layout of 5c38a8d: the stages through the ECO fix stage are P21's, whose inputs are unchanged at that commit, and the ECO close stage of 5c38a8d runs in rounds on fresh extractions, sizes up clk0 buffers as far as the read registers' lead allows, and splits the wide gates of the half-cycle read paths (``pass22.rst``). Its layout is the one the README's figures come from. Its whole sign-off run at 5dbf6bf reads SIGNOFF OPEN, with setup at +0.089 ns and the skew at 0.613 ns; the insertion delay (4.807 ns) and the clock layers stay open. T38 is ``.ci/run`` on a clean clone of 5c38a8d with an empty HOME, run at low priority beside P22's ECO close stage, which passed in 44 minutes; the commits after it change only the pending list, the records, the README and the integration notes. A clean clone of 5c38a8d built to the final stage beside it (4 h 9 min at low priority) gave the same final database, DEF and netlist byte for byte, and SPEF and GDS equal but for their date fields. T39 is ``.ci/run`` on a clean clone of 7d3940f, the commit of the P22 records, which passed in 35 minutes.
+P22 is the layout of 5c38a8d: the stages through the ECO fix stage are P21's, whose inputs are unchanged at that commit, and the ECO close stage of 5c38a8d runs in rounds on fresh extractions, sizes up clk0 buffers as far as the read registers' lead allows, and splits the wide gates of the half-cycle read paths (``pass22.rst``). Its layout is the one the README's figures come from. Its whole sign-off run at 5dbf6bf reads SIGNOFF OPEN, with setup at +0.089 ns and the skew at 0.613 ns; the insertion delay (4.807 ns) and the clock layers stay open. T38 is ``.ci/run`` on a clean clone of 5c38a8d with an empty HOME, run at low priority beside P22's ECO close stage, which passed in 44 minutes; the commits after it change only the pending list, the records, the README and the integration notes. A clean clone of 5c38a8d built to the final stage beside it (4 h 9 min at low priority) gave the same final database, DEF and netlist byte for byte, and SPEF and GDS equal but for their date fields. T39 is ``.ci/run`` on a clean clone of 7d3940f, the commit of the P22 records, which passed in 35 minutes. T40 is ``.ci/run`` on a clean clone of 001c3b4 with an empty HOME, on a replaced machine whose build folder was empty, which passed in 45 minutes beside a rebuild of P22 from synthesis on that machine (``pass22.rst``, Rebuild on a replaced machine).
 
 P21 rebuilds every stage from synthesis with the RTL and flow of a96dfb1 through the ECO sync stage, which passes the database through, and runs the ECO close and final stages of 2db34b6, which hold the SRAM outputs to their capacitance limit and widen the close stage's setup repair (``pass21.rst``). The same rebuild with the close stage of a96dfb1 had failed on a capacitance pin, a setup miss of 0.028 ns and the recorded excepted endpoints. P21's whole sign-off run closes the capacitance and records the new figures, and the setup miss remains at 0.051 ns. T37 is ``.ci/run`` on a clean clone of 2db34b6 with an empty HOME, run at low priority beside P21's ECO stages, which passed in 50 minutes; the commits after it change only the records, the README, the integration notes and the pending list.
 

@@ -4,7 +4,7 @@ Salida-VDSP is the SIMD vector DSP of a mobile-TV demodulator. A microcoded sequ
 
 ![Run P22, routed](runs/pass22_final.png)
 
-The whole sign-off run on run P22's final layout at commit 5dbf6bf reads **SIGNOFF OPEN (29 passed; open: faults)** (runs/pass22.rst, runs/pass22_signoff.txt). P22 is the layout of commit 5c38a8d, as `make signoff` builds it on a clean checkout: its stages through the ECO fix stage are those of run P21, built from synthesis on an empty build folder, whose inputs are unchanged at 5c38a8d, and its ECO close and final stages ran with the flow of 5c38a8d. A clean clone of 5c38a8d built to the final stage on an empty build folder gave the same final database, DEF and netlist byte for byte, and SPEF and GDS equal but for their date fields. Setup and hold are met in both modes at every corner, and so are the core-clock skew (0.613 ns) and every other class but the planted clock-layer faults of signoff/pending. Two targets of the statement of work are missed, both measured by the project's own checks: the clock tree's insertion delay, 4.807 ns against 3.5 ns at ss, and non-leaf clock wire below met3, with 1,242 segments beyond the pin access that the clock layer check allows.
+The whole sign-off run on run P22's final layout at commit 5dbf6bf reads **SIGNOFF OPEN (29 passed; open: faults)** (runs/pass22.rst, runs/pass22_signoff.txt). P22 is the layout of commit 5c38a8d, as `make signoff` builds it on a clean checkout: its stages through the ECO fix stage are those of run P21, built from synthesis on an empty build folder, whose inputs are unchanged at 5c38a8d, and its ECO close and final stages ran with the flow of 5c38a8d. A clean clone of 5c38a8d built to the final stage on an empty build folder gave the same final database, DEF and netlist byte for byte, and SPEF and GDS equal but for their date fields. A rebuild of 001c3b4 from synthesis on a replaced machine's empty build folder read the same setup and hold slack (`signoff run --only slack,clocks`) and the same figures in every project check (runs/pass22.rst, Rebuild on a replaced machine). Setup and hold are met in both modes at every corner, and so are the core-clock skew (0.613 ns) and every other class but the planted clock-layer faults of signoff/pending. Two targets of the statement of work are missed, both measured by the project's own checks: the clock tree's insertion delay, 4.807 ns against 3.5 ns at ss, and non-leaf clock wire below met3, with 1,242 segments beyond the pin access that the clock layer check allows.
 
 ## Targets and results
 
